@@ -1,0 +1,31 @@
+# Chingola-OPS lane partition: limits from the specification
+kind = "block"
+kit = "asap7"
+cells = 52000                  # twice the planned 26,000 cells of one lane
+
+[limits]
+ir_drop_pct = 1.0              # the lane's share of the 3% rail budget; the top holds the other 2%
+
+[routing]
+top_layer = "M6"               # every third M6 track is left to the top
+top_supply_layer = "M6"
+
+[power.macro_mw]
+fakeram_256x64 = 1.5           # estimate
+fakeram_256x128 = 2.5          # estimate
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.010, 0.035]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.035]
+
+[[goal]]
+figure = "bench_max_lane_cycles"   # FIGURE lane_cycles: the longest time one lane spends on one 4 KB block
+max = 20000
