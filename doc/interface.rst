@@ -219,7 +219,7 @@ Cycle  Step
 =====  ==============================================================
 
 Sequence link
-~~~~~~~~~~~~
+~~~~~~~~~~~~~
 
 The lane sends its block's LZ4 stream, without the size word, as beats of
 up to 8 bytes. Every beat but the last carries 8 bytes. The last carries 1
