@@ -21,8 +21,8 @@ match cap is
 * ``cap(p) = E(k) - p`` for windows 0 to 6,
 * ``cap(p) = 4091 - p`` for window 7 when ``p <= 4084``, and 0 beyond.
 
-The last window keeps the LZ4 end rules this way: a match ends at or before
-byte 4,091, so the last 5 bytes are literals, and no match starts after
+The last window keeps the LZ4 end rules this way: no match covers byte
+4,091 or later, so the last 5 bytes are literals, and no match starts after
 position 4,084, 12 bytes before the end.
 
 Hash
@@ -57,8 +57,8 @@ unless it is skipped (see below). The search of position ``p``:
    most ``D`` of them. The walk stops at a candidate ``q`` that is invalid,
    that is not below ``p`` (for ``q1``) or not below the previous candidate,
    or with ``p - q > 4095``.
-#. Each candidate visited takes one step. The first step at a position is
-   free, and every other step takes one from the pool. When a step is
+#. Each candidate visited takes one step. A candidate that stops the walk
+   is not visited and takes none. The first step at a position is free, and every other step takes one from the pool. When a step is
    needed and the pool is empty, the search ends with what it has.
 #. A candidate whose tag differs from ``tag(p)`` is dropped after its step.
 #. A candidate ``q`` with the same tag is compared 8 bytes at a time:
@@ -156,5 +156,7 @@ A sequence ``(a, n, l, o)`` is written as:
 #. for a match: the offset's low byte and high byte, then, if
    ``l - 4 >= 15``, one byte of ``l - 19``.
 
-The block's compressed size is the total of these bytes. When it reaches
+The block's compressed size is the total of these bytes, which is
+``C(4096) + 1`` because the final sequence's token is not priced by the
+forward pass. When it reaches
 4,096 the block is stored (``doc/interface.rst``).
