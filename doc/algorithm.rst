@@ -47,8 +47,8 @@ with that position's tag, or invalid.
 Candidate search
 ----------------
 
-Each window has a pool of 512 extra steps, set when its first position is
-searched and never carried into the next window. A position is searched
+Each window has a pool of 512 extra steps, set at the window's first
+position and never carried into the next window. A position is searched
 unless it is skipped (see below). The search of position ``p``:
 
 #. ``limit = min(S, cap(p))``. If ``limit < 4`` there is no search and no
