@@ -67,9 +67,11 @@ causes ``in_ready`` to fall, and never waits behind an incomplete block.
 ``in_ready`` is driven from a register and does not depend on ``in_valid``
 or ``in_type`` in the same cycle.
 
-``in_ready`` falls for a data beat only when the staging slot of its block
-is still in use, or in a cycle where the staging RAM that holds the slot is
-claimed by the dispatcher or by a stored copy (see Arbitration below).
+``in_ready`` falls only after a data beat could not be written at once,
+because the staging slot of its block was still in use or because the
+staging RAM that holds the slot was claimed by the dispatcher or by a stored
+copy (see Arbitration below). The ingress holds up to two such beats, and
+``in_ready`` rises again once they have been written.
 
 Egress
 ------
@@ -147,11 +149,15 @@ fixed as follows.
 Resource                    Requests                                       Outcome
 ==========================  =============================================  =================================================
 ingress staging RAM         dispatcher read, stored-copy read,             dispatcher first, then the stored copy, then the
-                            ingress write                                  write, which holds ``in_ready`` at 0 that cycle
-egress staging RAM          merger write, stored-copy write, egress read   merger write first (one lane beat a cycle), then
-                                                                           the stored copy, then the egress read
-merger input                beats from four lanes                          round robin over lanes with a buffered beat;
-                                                                           order between lanes is free, because each lane
+                            ingress write                                  write; a stored copy claims its RAM from its
+                                                                           first read to its last, and a write that waits
+                                                                           makes ``in_ready`` fall (see Ingress)
+egress staging RAM          merger write, stored-copy write, egress read   merger write first (one word of one lane a
+                                                                           cycle), then the stored copy, then the egress
+                                                                           read
+merger input                words from four lanes                          round robin over lanes whose buffer holds a
+                                                                           complete word or the block's last beat; order
+                                                                           between lanes is free, because each lane
                                                                            writes its own block's slot
 lanes                       next block to dispatch                         lowest-numbered idle lane
 ring slot                   a lane's status word and a word arriving on    the arriving word is forwarded; the status word
@@ -226,7 +232,11 @@ up to 8 bytes. Every beat but the last carries 8 bytes. The last carries 1
 to 8 and has ``seq_last`` = 1. The lane starts each block with 4 credits,
 spends one for each beat, and gets one back with each ``seq_credit`` pulse.
 It never sends a beat without a credit. The merger buffers 4 beats for each
-lane.
+lane, one aligned word of the egress slot, and drains them together when the
+word is complete or holds the last beat. The credits of a word therefore come
+back after its write, one pulse a cycle, and a lane that sends at full rate
+waits for them every 4 beats. Beats past the first 4,096 bytes are dropped
+and their credits returned at once.
 
 Ring
 ~~~~
@@ -240,8 +250,9 @@ type.
 Type       Code    Fields
 =========  ======  ==============================================================
 idle       0       none
-number     1       ``[1:0]`` the number of the next lane. A lane takes it as its
-                   own number, adds 1 and forwards it.
+number     1       ``[2:0]`` the number of the next lane. A lane takes bits
+                   ``[1:0]`` as its own number, adds 1 to the field and
+                   forwards it.
 config     2       ``[2:0]`` chain depth ``D``, ``[8:3]`` sufficient length ``S``.
                    A lane copies it to its pending configuration and forwards it.
 status     3       ``[1:0]`` the lane's number, ``[2]`` 1 when the lane has
@@ -250,8 +261,8 @@ status     3       ``[1:0]`` the lane's number, ``[2]`` 1 when the lane has
 =========  ======  ==============================================================
 
 After reset the top sends one number word with value 0. When it comes back
-with value 4, every lane knows its number. The top dispatches nothing until
-then. A lane copies its pending configuration to its active one when the
+with value 4, every lane knows its number. The top takes any number word on
+its ``ring_in`` as that return and dispatches nothing until then. A lane copies its pending configuration to its active one when the
 first beat of a fill arrives. A lane inserts one status word after the last
 beat of a block has been sent and its window is free, into the first idle
 slot on its ``ring_in``.
