@@ -444,8 +444,8 @@ module lane_hash (
 
   // ASSERTIONS
 
-  assert property (@(posedge clk) disable iff (!rst_n) push && push_pos[2:0] == 3'd7 |-> !held || held_write);
-  assert property (@(posedge clk) disable iff (!rst_n) push |-> queue_count < 4'(QUEUE_DEPTH) || entry_pop);
-  assert property (@(posedge clk) disable iff (!rst_n) !(read_head && mod_write));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push && push_pos[2:0] == 3'd7 |-> !held || held_write);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> queue_count < 4'(QUEUE_DEPTH) || entry_pop);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_head && mod_write));
 
 endmodule

@@ -471,9 +471,9 @@ module lane_match (
   assign visit_distance = 13'(issue_pos) - 13'(issue_cand);
 
   // Every candidate that takes a step lies 1 to 4,095 bytes behind its position.
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     issue_chain |-> visit_distance >= 13'd1 && visit_distance <= 13'd4095);
-  assert property (@(posedge clk) disable iff (!rst_n) !(done && take_empty));
-  assert property (@(posedge clk) disable iff (!rst_n) emit |-> out_count < 3'd4 || out_pop);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(done && take_empty));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) emit |-> out_count < 3'd4 || out_pop);
 
 endmodule

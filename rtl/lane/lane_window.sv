@@ -198,7 +198,7 @@ module lane_window (
 
   // ASSERTIONS
 
-  assert property (@(posedge clk) disable iff (!rst_n) cand_read |=> !cand_read);
-  assert property (@(posedge clk) disable iff (!rst_n) lit_pending && lit_waited |-> lit_access);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) cand_read |=> !cand_read);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lit_pending && lit_waited |-> lit_access);
 
 endmodule
