@@ -290,11 +290,18 @@ module lane_hash (
   // Position p reads its word before p - 1 writes it back, so the word of
   // the previous insert is forwarded when the two share a head word.
   assign base_word = (mod_valid && mod_addr == r2_word) ? mod_word : head_q;
-  assign old_entry = base_word[{r2_bucket, 4'd0} +: 16];
-
+  // Constant part-selects per bucket, because an indexed write into a
+  // vector simulates wrongly in some tools once the netlist reader has
+  // turned it into a shifted select.
   always_comb begin
-    new_word = base_word;
-    new_word[{r2_bucket, 4'd0} +: 16] = {1'b1, r2_pos, r2_tag};
+    old_entry = base_word[15:0];
+    new_word  = base_word;
+    for (int bucket = 0; bucket < 4; bucket++) begin
+      if (r2_bucket == 2'(bucket)) begin
+        old_entry                   = base_word[16 * bucket +: 16];
+        new_word[16 * bucket +: 16] = {1'b1, r2_pos, r2_tag};
+      end
+    end
   end
 
   always_ff @(posedge clk) begin

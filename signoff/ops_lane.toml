@@ -1,0 +1,38 @@
+include = "signoff/ops_lane.limits.toml"
+design = "designs/ops_lane.json"
+
+[files]
+synth = "build/ops_lane/synth/ops_lane.v"
+odb = "build/ops_lane/final/ops_lane.odb"
+gds = "build/ops_lane/final/ops_lane.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ops_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ops_lane_shift.sdc"]
+
+# MEMORIES
+# The kit's models OR each write into the old word, so the project's own models stand in RTL and netlist runs.
+[[macro]]
+name = "fakeram_256x64"
+model = ["tests/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tests/models/fakeram_256x128.sv"]
+
+# The top's staging RAMs stand in the bench around the lane.
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tests/models/fakeram7_256x256.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and the chains are stitched after the first global placement"
