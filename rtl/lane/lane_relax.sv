@@ -1,6 +1,6 @@
 // Forward minimum-cost pass over one block's match stream.
 module lane_relax #(
-  parameter int W = 16                    // match lengths priced per cycle, 8 to 32
+  parameter int W = 32                    // match lengths priced per cycle, 8 to 32
 ) (
   input  logic        clk,
   input  logic        rst_n,
