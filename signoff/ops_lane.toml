@@ -3,7 +3,7 @@ design = "designs/ops_lane.json"
 
 [files]
 synth = "build/ops_lane/synth/ops_lane.v"
-odb = "build/ops_lane/final/ops_lane.odb"
+def = "build/ops_lane/final/ops_lane.def"
 gds = "build/ops_lane/final/ops_lane.gds"
 
 # MODES
@@ -14,6 +14,24 @@ sdc = ["constraints/ops_lane_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/ops_lane_shift.sdc"]
+
+# PORT BUDGETS
+# One set for all four placements, counted from the mean clock arrival at the lane's registers.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.05, 0.75]
+output_ns = [0.05, 0.75]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.05, 4.0]
+output_ns = [0.05, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
 
 # MEMORIES
 # The kit's models OR each write into the old word, so the project's own models stand in RTL and netlist runs.

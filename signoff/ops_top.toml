@@ -3,7 +3,7 @@ design = "designs/ops_top.json"
 
 [files]
 synth = "build/ops_top/synth/ops_top.v"
-odb = "build/ops_top/final/ops_top.odb"
+def = "build/ops_top/final/ops_top.def"
 gds = "build/ops_top/final/ops_top.gds"
 
 # MODES
@@ -35,7 +35,21 @@ model = ["tests/models/fakeram7_256x256.sv"]
 name = "ops_lane"
 lef = "build/ops_lane/views/ops_lane.lef"
 gds = "build/ops_lane/final/ops_lane.gds"
-lib = { slow = "build/ops_lane/views/ops_lane_ss.lib", typical = "build/ops_lane/views/ops_lane_tt.lib", fast = "build/ops_lane/views/ops_lane_ff.lib" }
+lib = { slow = "build/ops_lane/views/ops_lane_SS.lib", typical = "build/ops_lane/views/ops_lane_TT.lib", fast = "build/ops_lane/views/ops_lane_FF.lib" }
+
+# RESET
+# The pin is asynchronous. It reaches only the two-flop synchronizer, and the design runs on its output.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous assertion, release through reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "scan shift keeps the same synchronizer in the reset path"
 
 # SCAN
 [[inserted]]

@@ -1,0 +1,20 @@
+set design ops_lane
+set sdc_file constraints/ops_lane_func.sdc
+set top_routing_layer M6
+set scan_chains 4
+set macro_orientations {R0 MY}
+
+source flow/common/setup.tcl
+
+# POWER GRID
+# Straps of each net lie 8.64 um apart and the two nets about half a pitch apart, so that every
+# 16.72 um SRAM is crossed by two of each. An offset counts from the core edge to the first strap's
+# centre, and the offsets and spacings put every centre on an M5 or M6 track.
+set m5_strap_width 0.12
+set m5_strap_pitch 8.64
+set m5_strap_spacing 4.2
+set m5_strap_offset 2.196
+set m6_strap_width 0.288
+set m6_strap_pitch 8.64
+set m6_strap_spacing 4.0
+set m6_strap_offset 2.148

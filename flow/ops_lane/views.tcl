@@ -1,0 +1,91 @@
+# Timing views leave the port drivers out, so that the top's own cells drive the lane's pins.
+set ideal_port_drivers 1
+source flow/ops_lane/setup.tcl
+
+# TIMING VIEW
+if {$::env(FLOW_VIEW) eq "lib"} {
+  write_timing_model -corner $::env(FLOW_CORNER) -library_name ops_lane_$::env(FLOW_CORNER) -cell_name ops_lane $::env(FLOW_OUT)
+  exit
+}
+
+# ABSTRACT
+# M1 to M4 are closed over the whole lane. M5 is closed but for the port pins at the south edge.
+# M6 is closed but for the top's tracks (every third, at y = 0.192 n) and the supply straps, which
+# are the lane's supply pins. Each open track keeps its wire's half width and the 0.032 um spacing.
+set raw [file rootname $::env(FLOW_OUT)]_raw.lef
+write_abstract_lef -bloat_occupied_layers $raw
+set width [ord::dbu_to_microns [[$block getDieArea] xMax]]
+set height [ord::dbu_to_microns [[$block getDieArea] yMax]]
+
+set pin_boxes {}
+set strap_bands {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend pin_boxes [list [[$box getTechLayer] getName] \
+        [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+        [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+    }
+  }
+}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M6"} {
+        lappend strap_bands [list [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+      }
+    }
+  }
+}
+set strap_bands [lsort -real -index 0 -unique $strap_bands]
+
+proc rect {x0 y0 x1 y1} { format "      RECT %.3f %.3f %.3f %.3f ;" $x0 $y0 $x1 $y1 }
+
+set clearance [expr {0.016 + 0.032}]
+set obstructions {}
+foreach layer {M1 M2 M3 M4} {
+  lappend obstructions "    LAYER $layer ;" [rect 0 0 $width $height]
+}
+
+lappend obstructions "    LAYER M5 ;"
+set pin_top 0
+set edge_pins [lsort -real -index 1 [lsearch -all -inline -index 0 $pin_boxes M5]]
+foreach pin $edge_pins { set pin_top [expr {max($pin_top, [lindex $pin 4])}] }
+lappend obstructions [rect 0 [expr {$pin_top + 0.032}] $width $height]
+set x 0
+foreach pin $edge_pins {
+  lassign $pin layer x0 y0 x1 y1
+  if {$x0 - 0.032 > $x} { lappend obstructions [rect $x 0 [expr {$x0 - 0.032}] [expr {$pin_top + 0.032}]] }
+  set x [expr {$x1 + 0.032}]
+}
+lappend obstructions [rect $x 0 $width [expr {$pin_top + 0.032}]]
+
+lappend obstructions "    LAYER M6 ;"
+set track_count [expr {int(round($height / 0.192))}]
+for {set track 0} {$track < $track_count} {incr track} {
+  set bands [list [list [expr {0.192 * $track + $clearance}] [expr {0.192 * ($track + 1) - $clearance}]]]
+  foreach strap $strap_bands {
+    lassign $strap s0 s1
+    set cut {}
+    foreach band $bands {
+      lassign $band b0 b1
+      if {$s1 <= $b0 || $s0 >= $b1} { lappend cut $band; continue }
+      if {$s0 - 0.032 > $b0} { lappend cut [list $b0 [expr {$s0 - 0.032}]] }
+      if {$s1 + 0.032 < $b1} { lappend cut [list [expr {$s1 + 0.032}] $b1] }
+    }
+    set bands $cut
+  }
+  foreach band $bands { lappend obstructions [rect 0 [lindex $band 0] $width [lindex $band 1]] }
+}
+
+set input [open $raw]
+set text [read $input]
+close $input
+set start [string first "  OBS\n" $text]
+set end [string first "  END\nEND ops_lane" $text]
+if {$start < 0 || $end < 0} { error "abstract of ops_lane has no obstruction section to replace" }
+set text [string replace $text $start [expr {$end + 5}] "  OBS\n[join $obstructions \n]\n  END"]
+set output [open $::env(FLOW_OUT) w]
+puts -nonewline $output $text
+close $output
+file delete $raw

@@ -1,0 +1,15 @@
+source flow/$::env(FLOW_LEVEL)/setup.tcl
+
+# The equivalence check holds scan_en at 0 and compares a copy without the scan outputs, since the
+# RTL ties them off. Each scan output goes with its net and the buffer that drives it.
+foreach bterm [$block getBTerms] {
+  if {![string match scan_out* [$bterm getName]]} continue
+  set net [$bterm getNet]
+  odb::dbBTerm_destroy $bterm
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [llength [$net getITerms]] == 1} { odb::dbInst_destroy [$iterm getInst] }
+  }
+  odb::dbNet_destroy $net
+}
+write_verilog -remove_cells [list $tap_cell] $::env(FLOW_OUT)

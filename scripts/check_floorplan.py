@@ -1,0 +1,672 @@
+#!/usr/bin/env python3
+"""Hold the placed top and the lane's views to the floorplan and scan targets."""
+
+import argparse
+import re
+import shutil
+import sys
+from collections import Counter, defaultdict
+
+ORIENT_NAMES = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX"}
+
+
+class CheckError(Exception):
+    pass
+
+
+# SETTINGS
+
+def read_settings(path):
+    settings = {}
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            match = re.fullmatch(r"set\s+(\w+)\s+(\{[^{}]*\}|\S+)\s*(;#.*)?", text)
+            if not match:
+                raise CheckError(f"{path}:{number}: cannot read '{text}'")
+            value = match.group(2)
+            if value.startswith("{"):
+                value = value[1:-1].split()
+            settings[match.group(1)] = value
+    return settings
+
+
+def read_level_settings(path, names):
+    """Single values that a level's own setup script sets, such as its top routing layer."""
+    found = {}
+    with open(path) as file:
+        for line in file:
+            match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
+            if match and match.group(1) in names:
+                found[match.group(1)] = match.group(2)
+    missing = sorted(set(names) - set(found))
+    if missing:
+        raise CheckError(f"{path} sets no {missing}")
+    return found
+
+
+def pairs(words):
+    if len(words) % 2:
+        raise CheckError(f"odd list {words}")
+    return dict(zip(words[0::2], words[1::2]))
+
+
+# LEF
+
+def read_lef(path, library):
+    """Add the layers and macros of a LEF file to library {'layers', 'macros'}."""
+    with open(path) as file:
+        lines = [line.split("#")[0].strip() for line in file]
+    index = 0
+    units = library.setdefault("units", 1000)
+    while index < len(lines):
+        words = lines[index].replace(";", " ;").split()
+        index += 1
+        if not words:
+            continue
+        if words[0] == "PROPERTYDEFINITIONS":
+            while index < len(lines) and lines[index].split()[:1] != ["END"]:
+                index += 1
+            index += 1
+        elif words[0] == "LAYER" and len(words) == 2:
+            name = words[1]
+            layer = library["layers"].setdefault(name, {"name": name})
+            while index < len(lines):
+                inner = lines[index].replace(";", " ;").split()
+                index += 1
+                if inner[:2] == ["END", name]:
+                    break
+                if not inner:
+                    continue
+                if inner[0] == "TYPE":
+                    layer["type"] = inner[1]
+                elif inner[0] == "DIRECTION":
+                    layer["direction"] = inner[1]
+                elif inner[0] in ("PITCH", "WIDTH", "SPACING") and len(inner) >= 3 and inner[0].lower() not in layer:
+                    layer[inner[0].lower()] = float(inner[1])
+            layer.setdefault("order", len([l for l in library["layers"].values() if "order" in l]))
+        elif words[0] == "MACRO":
+            name = words[1]
+            macro = {"name": name, "pins": {}, "obs": [], "class": "CORE", "size": (0.0, 0.0)}
+            library["macros"][name] = macro
+            while index < len(lines):
+                inner = lines[index].replace(";", " ;").split()
+                index += 1
+                if not inner:
+                    continue
+                if inner[:2] == ["END", name]:
+                    break
+                if inner[0] == "CLASS":
+                    macro["class"] = inner[1]
+                elif inner[0] == "SIZE":
+                    macro["size"] = (float(inner[1]), float(inner[3]))
+                elif inner[0] == "PIN":
+                    pin = {"name": inner[1], "direction": "INPUT", "use": "SIGNAL", "shapes": []}
+                    macro["pins"][inner[1]] = pin
+                    layer = None
+                    while index < len(lines):
+                        body = lines[index].replace(";", " ;").split()
+                        index += 1
+                        if body[:2] == ["END", inner[1]]:
+                            break
+                        if not body:
+                            continue
+                        if body[0] == "DIRECTION":
+                            pin["direction"] = body[1]
+                        elif body[0] == "USE":
+                            pin["use"] = body[1]
+                        elif body[0] == "LAYER":
+                            layer = body[1]
+                        elif body[0] == "RECT":
+                            pin["shapes"].append((layer, *map(float, body[1:5])))
+                elif inner[0] == "OBS":
+                    layer = None
+                    while index < len(lines):
+                        body = lines[index].replace(";", " ;").split()
+                        index += 1
+                        if body[:1] == ["END"]:
+                            break
+                        if not body:
+                            continue
+                        if body[0] == "LAYER":
+                            layer = body[1]
+                        elif body[0] == "RECT":
+                            macro["obs"].append((layer, *map(float, body[1:5])))
+    return library
+
+
+# DEF
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def statements(text):
+    """DEF statements as word lists; an END line has no semicolon."""
+    words = []
+    tokens = iter(text.split())
+    for token in tokens:
+        if not words and token == "END":
+            yield ["END", next(tokens, "")]
+            continue
+        if token == ";":
+            yield words
+            words = []
+        elif token.endswith(";") and not token.startswith('"'):
+            words.append(token[:-1])
+            yield words
+            words = []
+        else:
+            words.append(token)
+    if words:
+        raise CheckError(f"unterminated statement '{' '.join(words[:8])}'")
+
+
+def read_def(path):
+    with open(path) as file:
+        text = file.read()
+    design = {"components": {}, "pins": {}, "nets": {}, "tracks": defaultdict(dict),
+              "routed_layers": Counter()}
+    section = None
+    skipped = {"VIAS", "SPECIALNETS", "BLOCKAGES", "REGIONS", "GROUPS", "PROPERTYDEFINITIONS",
+               "NONDEFAULTRULES", "FILLS", "SCANCHAINS", "STYLES"}
+    for words in statements(text):
+        key = words[0]
+        if section:
+            if key == "END" and words[1] == section:
+                section = None
+                continue
+            if section in skipped:
+                continue
+            if key != "-":
+                raise CheckError(f"{path}: cannot read in {section}: {' '.join(words[:8])}")
+            if section == "COMPONENTS":
+                name, master = unescape(words[1]), words[2]
+                place = None
+                for at, word in enumerate(words):
+                    if word in ("PLACED", "FIXED", "FIRM", "COVER"):
+                        place = (word, int(words[at + 2]), int(words[at + 3]), words[at + 5])
+                design["components"][name] = {"master": master, "place": place}
+            elif section == "PINS":
+                name = unescape(words[1])
+                pin = {"direction": None, "layer": None, "rect": None, "place": None, "use": "SIGNAL"}
+                for at, word in enumerate(words):
+                    if word == "DIRECTION":
+                        pin["direction"] = words[at + 1]
+                    elif word == "USE":
+                        pin["use"] = words[at + 1]
+                    elif word == "LAYER" and pin["layer"] is None:
+                        pin["layer"] = words[at + 1]
+                        pin["rect"] = tuple(int(words[at + k]) for k in (3, 4, 7, 8))
+                    elif word in ("PLACED", "FIXED", "FIRM", "COVER") and pin["place"] is None:
+                        pin["place"] = (int(words[at + 2]), int(words[at + 3]), words[at + 5])
+                design["pins"][name] = pin
+            elif section == "NETS":
+                name = unescape(words[1])
+                connections = []
+                at = 2
+                while at + 3 < len(words) and words[at] == "(" and words[at + 3] == ")":
+                    connections.append((unescape(words[at + 1]), unescape(words[at + 2])))
+                    at += 4
+                design["nets"][name] = connections
+                for layer_at, word in enumerate(words):
+                    if word in ("ROUTED", "NEW") and layer_at + 1 < len(words):
+                        design["routed_layers"][words[layer_at + 1]] += 1
+            continue
+        if key in ("VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "TECHNOLOGY", "HISTORY", "ROW",
+                   "GCELLGRID"):
+            continue
+        if key == "UNITS":
+            design["units"] = int(words[3])
+        elif key == "DIEAREA":
+            numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
+            design["die"] = (numbers[0], numbers[1], numbers[2], numbers[3])
+        elif key == "TRACKS":
+            axis, start, count, step, layer = words[1], int(words[2]), int(words[4]), int(words[6]), words[8]
+            design["tracks"][layer][axis] = (start, step, count)
+        elif key in ("COMPONENTS", "PINS", "NETS") or key in skipped:
+            section = key
+        elif key == "END" and words[1] == "DESIGN":
+            break
+        else:
+            raise CheckError(f"{path}: cannot read '{' '.join(words[:8])}'")
+    for needed in ("units", "die"):
+        if needed not in design:
+            raise CheckError(f"{path}: no {needed.upper()}")
+    return design
+
+
+# GEOMETRY
+
+def placed_box(component, macro, units):
+    _, x, y, orient = component["place"]
+    width, height = macro["size"]
+    if orient in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    return (x, y, x + round(width * units), y + round(height * units))
+
+
+def to_top(point, box, orient, size, units):
+    """A point of a macro, in microns of its own frame, in the top's database units."""
+    x, y = point
+    width, height = size
+    if ORIENT_NAMES[orient] in ("MY", "R180"):
+        x = width - x
+    if ORIENT_NAMES[orient] in ("MX", "R180"):
+        y = height - y
+    return (box[0] + round(x * units), box[1] + round(y * units))
+
+
+def on_track(coordinate, track):
+    start, step, _ = track
+    return (coordinate - start) % step == 0
+
+
+def free_tracks(macro, layer, units):
+    """Centres (microns, own frame) of the gaps that obstructions and pins leave on a horizontal layer."""
+    width = layer["width"]
+    least = layer["width"] + 2 * layer["spacing"]
+    spans = [(y0, y1) for name, x0, y0, x1, y1 in macro["obs"] if name == layer["name"]]
+    for pin in macro["pins"].values():
+        spans += [(y0, y1) for name, x0, y0, x1, y1 in pin["shapes"] if name == layer["name"]]
+    edge = 0.0
+    centres = []
+    for low, high in sorted(spans):
+        if low - edge >= least - 1e-6 and low - edge < 2 * layer["pitch"]:
+            centres.append((edge + low) / 2)
+        edge = max(edge, high)
+    del width
+    return centres
+
+
+# CHECKS
+
+class Report:
+    def __init__(self):
+        self.failures = []
+        self.lines = []
+
+    def item(self, name, passed, detail):
+        self.lines.append(f"{'PASS' if passed else 'FAIL'}  {name}: {detail}")
+        if not passed:
+            self.failures.append(name)
+
+
+def check_lane_views(report, settings, library, lane, lane_def, lane_settings):
+    units = 1000
+    width, height = lane["size"]
+    layers = library["layers"]
+
+    # the lane flow's own settings
+    report.item("lane_flow_layers", lane_settings["top_routing_layer"] == settings["lane_routing_layer"],
+                f"lane flow routes to {lane_settings['top_routing_layer']}, planned {settings['lane_routing_layer']}")
+    report.item("lane_flow_chains", lane_settings["scan_chains"] == settings["lane_chains"],
+                f"lane flow stitches {lane_settings['scan_chains']} chains, planned {settings['lane_chains']}")
+    route_top = layers[settings["lane_routing_layer"]]["order"]
+
+    # routing layers
+    above = {shape[0] for pin in lane["pins"].values() for shape in pin["shapes"]}
+    above |= {shape[0] for shape in lane["obs"]}
+    above = sorted(name for name in above if layers[name]["order"] > route_top)
+    report.item("lane_layers", not above, f"lane abstract reaches {above or 'no layer'} above {settings['lane_routing_layer']}")
+
+    # pins on the port edge, clk at its midpoint, links in the inner half
+    signals = {name: pin for name, pin in lane["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    off_edge = []
+    for name, pin in signals.items():
+        if not pin["shapes"] or min(shape[2] for shape in pin["shapes"]) > 0.001:
+            off_edge.append(name)
+    report.item("lane_port_edge", not off_edge and bool(signals),
+                f"{len(signals) - len(off_edge)} of {len(signals)} signal pins on the port edge (y = 0 in R0)"
+                + (f", off: {off_edge[:5]}" if off_edge else ""))
+    clk = signals.get("clk")
+    if clk:
+        x = (clk["shapes"][0][1] + clk["shapes"][0][3]) / 2
+        pitch = layers[clk["shapes"][0][0]]["pitch"]
+        report.item("lane_clk_midpoint", abs(x - width / 2) <= pitch,
+                    f"clk at x = {x:.3f} um, port edge midpoint {width / 2:.3f} um")
+    else:
+        report.item("lane_clk_midpoint", False, "lane has no clk pin")
+    outer = [name for name, pin in signals.items()
+             if re.match(r"(fill|seq|ring)_", name) and (pin["shapes"][0][1] + pin["shapes"][0][3]) / 2 < width / 2]
+    report.item("lane_inner_half", not outer,
+                f"fill, seq and ring pins in the inner half (x > {width / 2:.3f} um in R0)"
+                + (f", outside: {outer[:5]}" if outer else ""))
+
+    # scan ports
+    chains = int(settings["lane_chains"])
+    ins = [name for name in signals if name.startswith("scan_in")]
+    outs = [name for name in signals if name.startswith("scan_out")]
+    report.item("lane_scan_ports", len(ins) == chains and len(outs) == chains,
+                f"{len(ins)} scan_in and {len(outs)} scan_out pins, {chains} chains planned")
+
+    # reserved tracks
+    layer = layers[settings["reserved_track_layer"]]
+    tracks = free_tracks(lane, layer, units)
+    period = int(settings["reserved_track_period"])
+    total = round(height / layer["pitch"])
+    phases = Counter(round(centre * units) % round(layer["pitch"] * units) for centre in tracks)
+    enough = len(tracks) >= 0.8 * total / period
+    report.item("lane_reserved_tracks", enough and len(phases) == 1,
+                f"{len(tracks)} free {layer['name']} tracks of {total} (one in {period} planned), phases {dict(phases)}")
+
+    if lane_def is None:
+        report.item("lane_utilization", False, "no placed lane DEF given")
+        report.item("lane_chains", False, "no placed lane DEF given")
+        return
+    die = lane_def["die"]
+    area = (die[2] - die[0]) * (die[3] - die[1]) / lane_def["units"] ** 2
+    used = 0.0
+    for component in lane_def["components"].values():
+        macro = library["macros"].get(component["master"])
+        if macro is None:
+            raise CheckError(f"lane cell {component['master']} is in no LEF")
+        if macro["class"].startswith("CORE") and "FILL" in component["master"].upper():
+            continue
+        used += macro["size"][0] * macro["size"][1]
+    utilization = 100 * used / area
+    target = float(settings["lane_utilization"])
+    tolerance = float(settings["lane_utilization_tolerance"])
+    report.item("lane_utilization", abs(utilization - target) <= tolerance,
+                f"{utilization:.1f}% of {area:.0f} um2, target {target:.0f} +- {tolerance:.0f}")
+    found = trace_chains(lane_def, library, [f"scan_in[{k}]" for k in range(chains)], {})
+    ends = [end for end, _ in found.values()]
+    counts = [flops for _, flops in found.values()]
+    report.item("lane_chains", all(end == ("PIN", f"scan_out[{k}]") for k, end in enumerate(ends)) and min(counts) > 0,
+                f"{chains} chains from scan_in to scan_out of {counts} flops")
+    high = sorted(name for name in lane_def["routed_layers"] if layers[name]["order"] > route_top)
+    report.item("lane_routing", not high, f"lane signal routing above {settings['lane_routing_layer']}: {high or 'none'}")
+
+
+def trace_chains(design, library, starts, through):
+    """Follow each chain from its input port through SI and the flop output to a scan_out port.
+    through maps a block's scan_in pin to the pin that continues the chain; buffers and inverters are passed."""
+    sinks = defaultdict(list)
+    net_of = {}
+    for net, connections in design["nets"].items():
+        for connection in connections:
+            sinks[net].append(connection)
+            net_of[connection] = net
+
+    def next_step(net):
+        frontier = [net]
+        seen = set()
+        while frontier:
+            current = frontier.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for instance, pin in sinks[current]:
+                if instance == "PIN":
+                    if pin.startswith("scan_out"):
+                        return ("PIN", pin)
+                    continue
+                component = design["components"].get(instance)
+                master = library["macros"].get(component["master"]) if component else None
+                if master is None:
+                    continue
+                if pin == "SI":
+                    return (instance, "QN" if "QN" in master["pins"] else "Q")
+                if (instance, pin) in through:
+                    return (instance, through[(instance, pin)])
+                if pin == "A" and re.match(r"(BUF|HB|INV)", component["master"]):
+                    following = net_of.get((instance, "Y"))
+                    if following:
+                        frontier.append(following)
+        return None
+
+    result = {}
+    for start in starts:
+        net = net_of.get(("PIN", start))
+        flops = 0
+        end = None
+        visited = set()
+        while net is not None and net not in visited:
+            visited.add(net)
+            step = next_step(net)
+            if step is None:
+                break
+            end = step
+            if step[0] == "PIN":
+                break
+            if step[1] in ("QN", "Q"):
+                flops += 1
+            net = net_of.get(step)
+        result[start] = (end, flops)
+    return result
+
+
+def check_top(report, settings, library, lane, top):
+    units = top["units"]
+    components = top["components"]
+    die = top["die"]
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+
+    lanes = {name: c for name, c in components.items() if c["master"] == lane["name"]}
+    quadrants = pairs(settings["lane_quadrants"])
+    orientations = pairs(settings["lane_orientations"])
+    report.item("lane_count", sorted(lanes) == sorted(quadrants), f"lanes {sorted(lanes)}")
+
+    # orientations and quadrants
+    boxes = {}
+    wrong = []
+    for name, component in lanes.items():
+        if component["place"] is None:
+            wrong.append(f"{name} unplaced")
+            continue
+        box = placed_box(component, lane, units)
+        boxes[name] = box
+        centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        quadrant = ("N" if centre[1] > die_height / 2 else "S") + ("E" if centre[0] > die_width / 2 else "W")
+        orient = ORIENT_NAMES.get(component["place"][3], component["place"][3])
+        if quadrant != quadrants.get(name) or orient != orientations[quadrants.get(name, quadrant)]:
+            wrong.append(f"{name} {quadrant} {orient}")
+    report.item("lane_orientation", not wrong and len(boxes) == 4,
+                "lanes NW R0, NE MY, SW MX, SE R180" + (f"; wrong: {wrong}" if wrong else ""))
+
+    sram_orientations = pairs(settings["sram_orientations"])
+    srams = {}
+    wrong = []
+    for name, component in components.items():
+        if component["master"] != "fakeram7_256x256":
+            continue
+        base = next((key for key in sram_orientations if name.startswith(key)), None)
+        orient = ORIENT_NAMES.get(component["place"][3], component["place"][3]) if component["place"] else None
+        if base is None or orient != sram_orientations[base]:
+            wrong.append(f"{name} {orient}")
+        if base:
+            srams[base] = placed_box(component, library["macros"]["fakeram7_256x256"], units)
+    report.item("sram_orientation", not wrong and len(srams) == 4,
+                f"{len(srams)} staging SRAMs as {sram_orientations}" + (f"; wrong: {wrong}" if wrong else ""))
+    columns = []
+    for west, east in (("u_ingress_ram0", "u_ingress_ram1"), ("u_egress_ram0", "u_egress_ram1")):
+        if west in srams and east in srams:
+            columns.append((srams[east][0] - srams[west][2]) / units)
+    report.item("sram_column", len(columns) == 2 and all(25 <= width <= 30 for width in columns),
+                f"logic columns between the pairs {[round(width, 3) for width in columns]} um (25 to 30)")
+
+    # channel and arm
+    if len(boxes) == 4:
+        by_quadrant = {quadrants[name]: box for name, box in boxes.items()}
+        channels = [(by_quadrant["NE"][0] - by_quadrant["NW"][2]) / units,
+                    (by_quadrant["SE"][0] - by_quadrant["SW"][2]) / units]
+        arm = min(by_quadrant["NW"][1] - by_quadrant["SW"][3], by_quadrant["NE"][1] - by_quadrant["SE"][3]) / units
+        limit = float(settings["channel_max"])
+        report.item("channel_width", all(0 < width <= limit for width in channels),
+                    f"channels {[round(width, 3) for width in channels]} um, at most {limit}")
+        report.item("arm_height", arm >= 84 + 2 * float(settings["macro_halo"]),
+                    f"arm {arm:.3f} um for 84 um SRAMs and their halos")
+
+    # keep-outs
+    halo = round(float(settings["macro_halo"]) * units)
+    macros = [placed_box(c, library["macros"][c["master"]], units) for c in components.values()
+              if c["place"] and library["macros"].get(c["master"], {}).get("class", "").startswith("BLOCK")]
+    intruders = []
+    for name, component in components.items():
+        macro = library["macros"].get(component["master"])
+        if macro is None:
+            raise CheckError(f"cell {component['master']} is in no LEF")
+        if macro["class"].startswith("BLOCK") or component["place"] is None:
+            continue
+        box = placed_box(component, macro, units)
+        for block in macros:
+            if box[0] < block[2] + halo and box[2] > block[0] - halo and \
+                    box[1] < block[3] + halo and box[3] > block[1] - halo:
+                intruders.append(name)
+                break
+    report.item("macro_halo", not intruders and len(macros) == 8,
+                f"{len(macros)} macros, cells inside a {halo / units} um halo: {len(intruders)}"
+                + (f", such as {intruders[:3]}" if intruders else ""))
+
+    # pin sides
+    sides = {"west": settings["west_ports"], "east": settings["east_ports"], "south": settings["south_ports"]}
+    misplaced = []
+    for name, pin in top["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        base = name.split("[")[0]
+        side = next((key for key, names in sides.items() if base in names), None)
+        if side is None or pin["place"] is None:
+            misplaced.append(f"{name} has no side")
+            continue
+        x, y, _ = pin["place"]
+        at = {"west": x + pin["rect"][0] <= die[0], "east": x + pin["rect"][2] >= die[2],
+              "south": y + pin["rect"][1] <= die[1]}[side]
+        if not at:
+            misplaced.append(f"{name} not on the {side} edge")
+    report.item("pin_sides", not misplaced, "ingress west, egress east, clock, reset and scan south"
+                + (f"; {len(misplaced)} wrong, such as {misplaced[:3]}" if misplaced else ""))
+    clk = top["pins"].get("clk")
+    if clk and clk["place"]:
+        pitch = round(library["layers"][clk["layer"]]["pitch"] * units)
+        offset = clk["place"][0] - (die[0] + die[2]) / 2
+        report.item("clk_centerline", abs(offset) <= pitch / 2,
+                    f"clk {offset / units:+.3f} um from the vertical centerline")
+    else:
+        report.item("clk_centerline", False, "no placed clk pin")
+
+    # R8: lane pins and reserved tracks on the top's grid
+    tracks = top["tracks"]
+    layer = library["layers"][settings["reserved_track_layer"]]
+    reserved = free_tracks(lane, layer, units)
+    off = []
+    checked = 0
+    for name, box in boxes.items():
+        orient = lanes[name]["place"][3]
+        for pin_name, pin in lane["pins"].items():
+            if pin["use"] in ("POWER", "GROUND"):
+                continue
+            shape = pin["shapes"][0]
+            x, y = to_top(((shape[1] + shape[3]) / 2, (shape[2] + shape[4]) / 2), box, orient, lane["size"], units)
+            direction = library["layers"][shape[0]]["direction"]
+            axis, coordinate = ("X", x) if direction == "VERTICAL" else ("Y", y)
+            checked += 1
+            if axis not in tracks[shape[0]] or not on_track(coordinate, tracks[shape[0]][axis]):
+                off.append(f"{name}/{pin_name}")
+        for centre in reserved:
+            _, y = to_top((0, centre), box, orient, lane["size"], units)
+            checked += 1
+            if "Y" not in tracks[layer["name"]] or not on_track(y, tracks[layer["name"]]["Y"]):
+                off.append(f"{name}/{layer['name']}@{centre:.3f}")
+    report.item("lane_grid", not off and checked > 0 and bool(reserved),
+                f"{checked - len(off)} of {checked} lane pins and reserved tracks on the top's grid"
+                + (f", off: {off[:4]}" if off else ""))
+
+    # routing layers
+    top_layer = library["layers"][settings["top_routing_layer"]]["order"]
+    high = sorted(name for name in top["routed_layers"] if library["layers"][name]["order"] > top_layer)
+    report.item("top_layers", not high, f"signal routing above {settings['top_routing_layer']}: {high or 'none'}")
+
+    # scan chains
+    chains = int(settings["top_chains"])
+    lane_chains = int(settings["lane_chains"])
+    through = {(name, f"scan_in[{k}]"): f"scan_out[{k}]" for name in lanes for k in range(lane_chains)}
+    found = trace_chains(top, library, [f"scan_in[{k}]" for k in range(chains)], through)
+    good = 0
+    details = []
+    for k in range(chains):
+        end, flops = found[f"scan_in[{k}]"]
+        lane_name = f"u_lane{k // lane_chains}"
+        if end == ("PIN", f"scan_out[{k}]") and flops > 0:
+            good += 1
+        else:
+            details.append(f"chain {k} ends at {end} after {flops} flops")
+    report.item("top_chains", good == chains,
+                f"{good} of {chains} chains run from scan_in through spine flops and {lane_chains} lane chains each to scan_out"
+                + (f"; {details[:3]}" if details else ""))
+
+
+# DAMAGE
+
+def damage(source, target):
+    """A copy with the clk pin off the centerline, u_lane1 unmirrored, u_lane2 off the grid by 10 nm,
+    one cell in a halo and chain 5 cut."""
+    with open(source) as file:
+        text = file.read()
+    text, moved = re.subn(r"(- clk \+ NET clk .*?\+ (?:FIXED|PLACED) \( )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 5000), text, count=1, flags=re.S)
+    text, turned = re.subn(r"(- u_lane1 ops_lane \+ \w+ \( \d+ \d+ \) )FN", r"\1N", text, count=1)
+    text, shifted = re.subn(r"(- u_lane2 ops_lane \+ \w+ \( )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 10), text, count=1)
+    lane = re.search(r"- u_lane0 ops_lane \+ \w+ \( (\d+) (\d+) \)", text)
+    text, intruded = re.subn(r"(- \S+ TAPCELL\S* \+ SOURCE DIST \+ FIXED \( )\d+ \d+", lambda m: f"{m.group(1)}{int(lane.group(1)) + 500} {int(lane.group(2)) - 270}", text, count=1)
+    text, cut = re.subn(r"\( u_lane1 scan_in\[1\] \)", "", text, count=1)
+    if not (moved and turned and shifted and intruded and cut):
+        raise CheckError("the copy could not be damaged as planned")
+    with open(target, "w") as file:
+        file.write(text)
+    return {"clk_centerline", "lane_orientation", "lane_grid", "macro_halo", "top_chains"}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--cell-lef", action="append", default=[])
+    parser.add_argument("--macro-lef", action="append", default=[])
+    parser.add_argument("--lane-lef", required=True)
+    parser.add_argument("--top-def", required=True)
+    parser.add_argument("--lane-def")
+    parser.add_argument("--lane-settings", default="flow/ops_lane/setup.tcl")
+    parser.add_argument("--damage-copy", help="damage a copy of the top DEF here and check that instead")
+    parser.add_argument("--expect-failure", action="store_true", help="pass only if the damaged items fail")
+    arguments = parser.parse_args()
+
+    report = Report()
+    try:
+        settings = read_settings(arguments.settings)
+        library = {"layers": {}, "macros": {}}
+        for path in [arguments.tech_lef, *arguments.cell_lef, *arguments.macro_lef, arguments.lane_lef]:
+            read_lef(path, library)
+        lane = library["macros"].get("ops_lane")
+        if lane is None:
+            raise CheckError(f"{arguments.lane_lef} has no ops_lane")
+        expected = set()
+        top_def = arguments.top_def
+        if arguments.damage_copy:
+            expected = damage(top_def, arguments.damage_copy)
+            top_def = arguments.damage_copy
+        top = read_def(top_def)
+        lane_def = read_def(arguments.lane_def) if arguments.lane_def else None
+        lane_settings = read_level_settings(arguments.lane_settings, ["top_routing_layer", "scan_chains"])
+        if not arguments.damage_copy:
+            check_lane_views(report, settings, library, lane, lane_def, lane_settings)
+        check_top(report, settings, library, lane, top)
+    except (CheckError, OSError, KeyError, ValueError, IndexError) as error:
+        print(f"FAIL  check could not run: {type(error).__name__}: {error}")
+        return 1
+
+    print("\n".join(report.lines))
+    if arguments.expect_failure:
+        missed = sorted(expected - set(report.failures))
+        if missed:
+            print(f"FAIL  damaged copy passed {missed}")
+            return 1
+        print(f"PASS  damaged copy failed as expected: {sorted(expected)}")
+        return 0
+    print(f"{'FAIL' if report.failures else 'PASS'}  floorplan check, {len(report.failures)} failures")
+    return 1 if report.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
