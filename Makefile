@@ -119,6 +119,18 @@ lane-ir: $(LANE)/7_detail_place.odb
 early-lane: $(LANE)/7_detail_place.odb
 	signoff run signoff/ops_lane.toml --early $(LANE)/7_detail_place.def
 
+# FUNCTION
+# The model's self-tests, and the sign-off's bench and mutant checks of each level's RTL.
+.PHONY: model-test function-lane function-top
+model-test:
+	python3 model/test_model.py
+
+function-lane:
+	signoff run signoff/ops_lane.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/function_lane
+
+function-top:
+	signoff run signoff/ops_top.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/function_top
+
 # TARGETS
 lane: lane-place lane-views
 
@@ -133,3 +145,9 @@ clean-lane:
 FORCE:
 
 -include flow/ops_top/rules.mk
+
+# OWN CHECKS
+# Four-state reset, scan shift, threshold mix and hold-buffer area, each also run on a damaged input.
+include scripts/checks.mk
+.PHONY: checks-ci
+checks-ci: checks

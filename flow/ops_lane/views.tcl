@@ -84,7 +84,7 @@ close $input
 set start [string first "  OBS\n" $text]
 set end [string first "  END\nEND ops_lane" $text]
 if {$start < 0 || $end < 0} { error "abstract of ops_lane has no obstruction section to replace" }
-set text [string replace $text $start [expr {$end + 5}] "  OBS\n[join $obstructions \n]\n  END"]
+set text [string replace $text $start [expr {$end + 5}] "  OBS\n[join $obstructions \n]\n  END\n"]
 set output [open $::env(FLOW_OUT) w]
 puts -nonewline $output $text
 close $output

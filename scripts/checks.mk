@@ -1,0 +1,125 @@
+ifndef simulate
+include tools/tools.mk
+endif
+
+# INPUTS
+BUILD ?= build
+CHECKS := $(BUILD)/checks
+CHECK_KIT := $(FLOW_HOME)/platforms/asap7
+CHECK_LANE_DIR ?= $(or $(LANE),$(BUILD)/ops_lane)
+CHECK_TOP_DIR ?= $(or $(TOP),$(BUILD)/ops_top)
+
+# The newest layout stage that exists, so the checks follow the flow as it grows.
+check_latest = $(or $(lastword $(wildcard $(foreach stage,$(2),$(1)/$(stage)))),$(1)/$(firstword $(2)))
+CHECK_STAGES := 6_scan_stitch 7_detail_place 8_cts 9_route 10_finish
+
+CHECK_LANE_NETLIST ?= $(call check_latest,$(CHECK_LANE_DIR),$(addsuffix .v,$(CHECK_STAGES)))
+CHECK_TOP_NETLIST ?= $(call check_latest,$(CHECK_TOP_DIR),$(addsuffix .v,$(CHECK_STAGES)))
+CHECK_LANE_DEF ?= $(call check_latest,$(CHECK_LANE_DIR),$(addsuffix .def,$(CHECK_STAGES)))
+CHECK_TOP_DEF ?= $(call check_latest,$(CHECK_TOP_DIR),$(addsuffix .def,$(CHECK_STAGES)))
+
+CHECK_LIBS ?= $(or $(LANE_SLOW_LIBS),$(shell echo 'source flow/common/kit.tcl; puts [concat $$cell_libs(SS) $$macro_libs]' | tclsh))
+CHECK_LEFS ?= $(foreach vt,L R SL,$(CHECK_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach name,fakeram_256x64 fakeram_256x128 fakeram7_256x256,$(CHECK_KIT)/lef/$(name).lef)
+CHECK_SRAM_MODELS ?= $(wildcard tests/models/fakeram*.sv)
+
+.PHONY: checks checks-good checks-bad check-xprop check-xprop-bad check-scan-lane check-scan-top \
+  check-scan-lane-bad check-scan-top-bad check-vt check-vt-bad check-hold check-hold-bad
+
+checks: checks-good checks-bad
+checks-good: check-xprop check-scan-lane check-scan-top check-vt check-hold
+checks-bad: check-xprop-bad check-scan-lane-bad check-scan-top-bad check-vt-bad check-hold-bad
+
+# EXPECTED FAILURE
+# A damaged input must fail with the named message, not with a crash or a missing file.
+# $(1) command, $(2) text that the failure must print, $(3) log
+expect_failure = ( $(1) ) > $(3) 2>&1; status=$$?; tail -4 $(3); \
+  if [ $$status -eq 0 ]; then echo "CHECK FAIL: the damaged input passed, see $(3)"; exit 1; fi; \
+  if ! grep -q '$(2)' $(3); then echo "CHECK FAIL: the damaged input failed for another reason, see $(3)"; exit 1; fi; \
+  echo "seen to fail as expected: $(2)"
+
+# FOUR-STATE RUN
+# The sources are those that the sign-off reads, with the project's SRAM and clock-gate models.
+XPROP := $(CHECKS)/xprop
+XPROP_SEED ?= 1
+XPROP_TIMEOUT ?= 1200
+xprop_files = python3 -c 'import glob, json; \
+  files = json.load(open("designs/ops_top.json"))["files"] + sorted(glob.glob("tests/models/*.sv")); \
+  print("\n".join(files + ["scripts/xprop/xprop_tb.sv"]))'
+
+# The simulator's exit status, the bench's summary and any error it printed must all agree.
+xprop_run = timeout $(XPROP_TIMEOUT) $(call simulate,$(1),xprop_tb,$(XPROP_SEED)) > $(2) 2>&1; status=$$?; \
+  grep -E '^xprop:|^ERROR' $(2) | head -20; \
+  if [ $$status -eq 0 ] && grep -q '^xprop: in_ready, out_valid' $(2) && ! grep -q '^ERROR' $(2); then \
+    echo "XPROP PASS: $(2)"; else echo "XPROP FAIL: simulator exit $$status, see $(2)"; exit 1; fi
+
+check-xprop:
+	@mkdir -p $(XPROP)
+	@$(xprop_files) > $(XPROP)/files.f
+	@$(call xprop_run,$(XPROP)/files.f,$(XPROP)/run.log)
+
+# The damaged design loses the reset of the synchronizer's second flop, so the reset that the
+# logic sees stays unknown and every register behind it with it.
+check-xprop-bad:
+	@mkdir -p $(XPROP)/bad
+	@sed "/sync <= 1'b0;/d" rtl/common/reset_sync.sv > $(XPROP)/bad/reset_sync.sv
+	@! cmp -s rtl/common/reset_sync.sv $(XPROP)/bad/reset_sync.sv || { echo "CHECK FAIL: reset_sync.sv not damaged"; exit 1; }
+	@$(xprop_files) | sed "s|^rtl/common/reset_sync.sv$$|$(XPROP)/bad/reset_sync.sv|" > $(XPROP)/bad/files.f
+	@grep -q "^$(XPROP)/bad/reset_sync.sv$$" $(XPROP)/bad/files.f || { echo "CHECK FAIL: damaged file not in the list"; exit 1; }
+	@$(call expect_failure,$(call xprop_run,$(XPROP)/bad/files.f,$(XPROP)/bad/run.log),unknown in,$(XPROP)/bad/expect.log)
+
+# SCAN SHIFT
+# Flat top: the top netlist with the lane netlist under each lane instance.
+SCAN := $(CHECKS)/scan_shift
+SCAN_CELL_VERILOG ?=
+scan_shift = python3 scripts/scan_shift/scan_shift.py $(1) $(addprefix --liberty ,$(CHECK_LIBS)) \
+  $(addprefix --model ,$(CHECK_SRAM_MODELS)) $(addprefix --cell-verilog ,$(SCAN_CELL_VERILOG))
+
+check-scan-lane:
+	@$(call scan_shift,run --top ops_lane --netlist $(CHECK_LANE_NETLIST) --work $(SCAN)/lane)
+
+check-scan-top:
+	@$(call scan_shift,run --top ops_top --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_LANE_NETLIST) --work $(SCAN)/top)
+
+# One copy has a mid-chain flop's scan enable tied low, which only the shift shows, and one has
+# its scan input tied low, which the chain discovery already rejects.
+check-scan-lane-bad:
+	@mkdir -p $(SCAN)/lane_bad
+	@$(call scan_shift,damage --mode enable --top ops_lane --netlist $(CHECK_LANE_NETLIST) --output $(SCAN)/lane_bad/enable.v)
+	@$(call expect_failure,$(call scan_shift,run --top ops_lane --netlist $(SCAN)/lane_bad/enable.v --work $(SCAN)/lane_bad/enable),shifted a wrong pattern,$(SCAN)/lane_bad/enable.log)
+	@$(call scan_shift,damage --mode cut --top ops_lane --netlist $(CHECK_LANE_NETLIST) --output $(SCAN)/lane_bad/cut.v)
+	@$(call expect_failure,$(call scan_shift,run --top ops_lane --netlist $(SCAN)/lane_bad/cut.v --work $(SCAN)/lane_bad/cut),is broken after,$(SCAN)/lane_bad/cut.log)
+
+check-scan-top-bad:
+	@mkdir -p $(SCAN)/top_bad
+	@$(call scan_shift,damage --mode enable --top ops_top --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_LANE_NETLIST) --output $(SCAN)/top_bad/enable.v)
+	@$(call expect_failure,$(call scan_shift,run --top ops_top --netlist $(SCAN)/top_bad/enable.v --netlist $(CHECK_LANE_NETLIST) --work $(SCAN)/top_bad/enable),shifted a wrong pattern,$(SCAN)/top_bad/enable.log)
+
+# VT MIX
+# The top counts its own cells, since each lane is counted at its own level.
+vt_mix = python3 scripts/vt_mix.py $(1) $(addprefix --lef ,$(CHECK_LEFS))
+
+check-vt:
+	@$(call vt_mix,$(CHECK_LANE_DEF))
+	@$(call vt_mix,$(CHECK_TOP_DEF) --block ops_lane)
+
+# Every regular-Vt cell of the damaged copy becomes its SLVT twin.
+check-vt-bad:
+	@mkdir -p $(CHECKS)/vt_bad
+	@sed -E 's/^(\s*- \S+ \S+_ASAP7_75t_)R(\s)/\1SL\2/' $(CHECK_LANE_DEF) > $(CHECKS)/vt_bad/lane.def
+	@$(call expect_failure,$(call vt_mix,$(CHECKS)/vt_bad/lane.def),VT MIX FAIL,$(CHECKS)/vt_bad/expect.log)
+
+# HOLD BUFFERS
+hold_buffers = python3 scripts/hold_buffers.py $(1) $(addprefix --lef ,$(CHECK_LEFS))
+
+check-hold:
+	@$(call hold_buffers,$(CHECK_LANE_DEF))
+	@$(call hold_buffers,$(CHECK_TOP_DEF) --block ops_lane)
+
+# The damaged copy gives every fifth standard cell a hold buffer's name.
+check-hold-bad:
+	@mkdir -p $(CHECKS)/hold_bad
+	@awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  inside && /^ *- / && $$3 !~ /^(TAPCELL|FILLER|DECAP)/ && ++count % 5 == 0 { $$2 = "hold" count } { print }' \
+	  $(CHECK_LANE_DEF) > $(CHECKS)/hold_bad/lane.def
+	@$(call expect_failure,$(call hold_buffers,$(CHECKS)/hold_bad/lane.def),HOLD BUFFERS FAIL,$(CHECKS)/hold_bad/expect.log)
