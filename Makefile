@@ -151,3 +151,6 @@ FORCE:
 include scripts/checks.mk
 .PHONY: checks-ci
 checks-ci: checks
+
+# PICTURES
+include scripts/pictures.mk
