@@ -271,5 +271,6 @@ Lane timing budgets
 -------------------
 
 Every lane port has an input or output delay of 750 ps at most and 50 ps at
-least in ``func``, counted from the mean clock arrival at the lane's
-registers. These budgets are the same in all four placements.
+least in ``func``, and of 4,000 ps at most and 50 ps at least in ``shift``,
+counted from the mean clock arrival at the lane's registers. These budgets
+are the same in all four placements.
