@@ -137,7 +137,8 @@ SRAM contents are not reset, and no output depends on them after a reset.
 
 The engine has one reset. The lanes receive it from the top as a
 synchronous ``rst_n`` that the top holds for at least 12 cycles, so a lane
-is never reset alone.
+is never reset alone. A lane registers its ``rst_n`` at the pin, so it takes
+ring words and fill beats from the second cycle after its ``rst_n`` rises.
 
 Arbitration
 -----------
@@ -227,16 +228,18 @@ Cycle  Step
 Sequence link
 ~~~~~~~~~~~~~
 
-The lane sends its block's LZ4 stream, without the size word, as beats of
-up to 8 bytes. Every beat but the last carries 8 bytes. The last carries 1
-to 8 and has ``seq_last`` = 1. The lane starts each block with 4 credits,
-spends one for each beat, and gets one back with each ``seq_credit`` pulse.
-It never sends a beat without a credit. The merger buffers 4 beats for each
-lane, one aligned word of the egress slot, and drains them together when the
-word is complete or holds the last beat. The credits of a word therefore come
-back after its write, one pulse a cycle, and a lane that sends at full rate
-waits for them every 4 beats. Beats past the first 4,096 bytes are dropped
-and their credits returned at once.
+The lane sends its block's LZ4 stream, without the size word, as beats of up
+to 8 bytes. Every beat but the last carries 8 bytes. The last carries 1 to 8
+and has ``seq_last`` = 1. The lane starts each block with 4 credits, spends
+one for each beat, and gets one back with each ``seq_credit`` pulse. It
+never sends a beat without a credit. Between beats, ``seq_data`` and
+``seq_bytes`` hold the values of the last beat, so the data pins toggle only
+with traffic. They are unknown from reset until the first beat. The merger
+buffers 4 beats for each lane, one aligned word of the egress slot, and
+drains them together when the word is complete or holds the last beat. The
+credits of a word therefore come back after its write, one pulse a cycle,
+and a lane that sends at full rate waits for them every 4 beats. Beats past
+the first 4,096 bytes are dropped and their credits returned at once.
 
 Ring
 ~~~~

@@ -54,3 +54,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and the chains are stitched after the first global placement"
+
+# LANE BENCH
+# The lane on its own ports, with case files that tests/cases/generate.py writes.
+[[extra_bench]]
+top = "lane_tb"
+files = ["tests/lane_bench/lane_tb.sv"]
+plusargs = ["+test=stream +case=lane_stream +seed=1", "+test=slow +case=lane_windows +seed=2", "+test=reset +case=lane_stream +seed=3"]

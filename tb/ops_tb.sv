@@ -206,6 +206,7 @@ module ops_tb;
   int  ready_low_one_in;
   int  ready_burst;
   int  gap_one_in;
+  int  quiet;                // cycles with nothing left to send or receive
 
   task automatic start_epoch(input string name);
     load_case(name);
@@ -462,11 +463,22 @@ module ops_tb;
     end
   endtask
 
-  // Reset in mid-traffic: after the first output block and a few beats of the next, while ingress is busy.
+  // RESET PLAN
   task automatic plan_reset();
-    if (test_name != "reset" || resets_done != 1 || in_reset || reset_wanted) begin
+    if (resets_done != 1 || in_reset || reset_wanted) begin
       return;
     end
+    // Reset at rest once every block is out. An odd block count leaves the dispatcher's last read on the RAM that slot 0 uses.
+    if (test_name == "idle_reset") begin
+      if (egress_index >= egress_count && ingress_index >= ingress_count && quiet > QUIET_CYCLES / 4) begin
+        reset_wanted = 1'b1;
+      end
+      return;
+    end
+    if (test_name != "reset") begin
+      return;
+    end
+    // Reset in mid-traffic, after the first output block and a few beats of the next, while ingress is busy
     if (blocks_done >= 1 && (beat_in_block >= reset_trigger_beats || egress_index >= egress_count)) begin
       reset_delay++;
       if (data_beats % BLOCK_BEATS != 0 || ingress_index >= ingress_count || reset_delay > 2000) begin
@@ -501,8 +513,6 @@ module ops_tb;
   // MAIN LOOP
   // Inputs change on the falling edge and both ports are sampled a quarter cycle later, so every transfer is seen as the rising edge takes it.
   initial begin
-    int quiet;
-
     #0.1;
     random_state = 32'h9E37_79B9 ^ seed;
     if (random_state == 0) begin
@@ -522,7 +532,7 @@ module ops_tb;
         gap_one_in = 16;
         measure_lanes = 1'b1;
       end
-      "backpressure", "reset", "check": begin
+      "backpressure", "reset", "idle_reset", "check": begin
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
@@ -559,7 +569,7 @@ module ops_tb;
 
       if (checking && !in_reset && egress_index >= egress_count && ingress_index >= ingress_count) begin
         quiet++;
-        if (quiet > QUIET_CYCLES) begin
+        if (quiet > QUIET_CYCLES && !(test_name == "idle_reset" && resets_done == 1)) begin
           finish_run();
         end
       end else begin

@@ -1,6 +1,7 @@
 #!/bin/bash
 # Usage: tb/run.sh [verilator|simulator|both] [pattern]
-# Builds the top-level testbench and runs every run of designs/ops_top.json whose plusargs match the pattern.
+# Builds the top-level testbench and the lane's own testbench, and runs every run of designs/ops_top.json
+# and of the lane bench in signoff/ops_lane.toml whose plusargs match the pattern.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -17,6 +18,13 @@ files = design["files"] + sorted(glob.glob("tests/models/*.sv")) + design["bench
 open(f"{sys.argv[1]}/ops_top.f", "w").write("\n".join(files) + "\n")
 period = design["clocks"][0]["period_ns"]
 open(f"{sys.argv[1]}/runs.txt", "w").write("".join(f"{args} +period_ns={period}\n" for args in design["bench"]["plusargs"]))
+
+import tomllib
+lane = json.load(open("designs/ops_lane.json"))
+bench = tomllib.load(open("signoff/ops_lane.toml", "rb"))["extra_bench"][0]
+files = lane["files"] + [f for f in sorted(glob.glob("tests/models/*.sv")) if "256x256" not in f] + bench["files"]
+open(f"{sys.argv[1]}/ops_lane.f", "w").write("\n".join(files) + "\n")
+open(f"{sys.argv[1]}/lane_runs.txt", "w").write("".join(f"{args} +period_ns={period}\n" for args in bench["plusargs"]))
 EOF
 
 failed=0
@@ -36,7 +44,8 @@ judge() {
 
 run_all() {
   local label=$1
-  shift
+  local runs=$2
+  shift 2
   while read -r args; do
     [[ -n "$pattern" && "$args" != *"$pattern"* ]] && continue
     local name log start
@@ -46,7 +55,7 @@ run_all() {
     # shellcheck disable=SC2086
     "$@" $args >"$log" 2>&1 </dev/null || true
     judge "$log" "$label $name" "$(awk "BEGIN { print $(date +%s.%N) - $start }")"
-  done <"$out/runs.txt"
+  done <"$runs"
 }
 
 # VERILATOR
@@ -54,19 +63,27 @@ if [[ "$which_tools" == verilator || "$which_tools" == both ]]; then
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -j 4 --top-module ops_tb --Mdir "$out/verilator" -o bench -f "$out/ops_top.f" >"$out/verilator.log" 2>&1 \
     || { grep -m5 '%Error' "$out/verilator.log"; exit 1; }
-  run_all verilator "$out/verilator/bench"
+  run_all verilator "$out/runs.txt" "$out/verilator/bench"
+
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+    -j 4 --top-module lane_tb --Mdir "$out/verilator_lane" -o bench -f "$out/ops_lane.f" >"$out/verilator_lane.log" 2>&1 \
+    || { grep -m5 '%Error' "$out/verilator_lane.log"; exit 1; }
+  run_all verilator "$out/lane_runs.txt" "$out/verilator_lane/bench"
 fi
 
 # SIMULATOR
 # The simulator's command line comes from the tools' make include.
 simulate() {
+  local files=$1 top=$2
+  shift 2
   make -s --no-print-directory -f tools/tools.mk -f - run <<EOF
 run:
-	\$(call simulate,$out/ops_top.f,ops_tb,1) $*
+	\$(call simulate,$files,$top,1) $*
 EOF
 }
 if [[ "$which_tools" == simulator || "$which_tools" == both ]]; then
-  run_all simulator simulate
+  run_all simulator "$out/runs.txt" simulate "$out/ops_top.f" ops_tb
+  run_all simulator "$out/lane_runs.txt" simulate "$out/ops_lane.f" lane_tb
 fi
 
 exit $failed

@@ -268,6 +268,26 @@ def build_cases():
     return cases
 
 
+def window_start_block(seed=1111):
+    """Sufficient matches at the first position of windows 2 to 7 and 150 bytes into each, at other offsets.
+
+    With the emitter held back, the forward pass waits at each of these window
+    starts right after pricing the first match, so both matches of a window
+    are priced to the farthest node, one while the pass waits and one while it runs.
+    """
+    rng = random.Random(seed)
+    block = bytearray(random_block(rng))
+    for window in range(2, 8):
+        start = 512 * window
+        first = 300 + 37 * window
+        block[start:start + 40] = block[start - first:start - first + 40]
+        block[start + 40] ^= 0x5A
+        middle = start + 150
+        second = 700 + 53 * window
+        block[middle:middle + 40] = block[middle - second:middle - second + 40]
+    return bytes(block)
+
+
 def config_packet_stream(rng):
     texts = [text_block(rng) for _ in range(7)]
     beats = []
@@ -298,6 +318,29 @@ def config_packet_stream(rng):
     beats.extend(model.data_beats(texts[6]))
     beats.append(packet(1, 8))
     return beats
+
+
+# LANE CASES
+# Each lane case is a list of blocks with the raw configuration fields that the ring carries.
+
+def build_lane_cases():
+    cases = {}
+
+    rng = random.Random(1212)
+    cases["lane_stream"] = [
+        (4, 32, text_block(rng)),
+        (0, 63, long_run_block(rng)),
+        (2, 16, near_miss_block(rng, 16)),
+        (7, 3, short_repeat_block(rng, [3, 1, 6])),
+        (4, 32, random_block(rng)),
+        (3, 24, mixed_near_miss_block(rng)),
+    ]
+
+    cases["lane_windows"] = [
+        (4, 32, window_start_block()),
+        (1, 20, window_start_block(1313)),
+    ]
+    return cases
 
 
 # FILES
@@ -337,11 +380,35 @@ def write_case(directory, name, beats):
     return sizes
 
 
+def write_lane_case(directory, name, blocks):
+    """One 64-bit word a line: per block a header, 512 fill beats and the payload, then an end marker.
+
+    The header holds the raw depth in bits 2:0, the raw sufficient length in
+    bits 13:8 and the payload's byte count in bits 47:32.
+    """
+    words = []
+    sizes = []
+    for depth, sufficient, block in blocks:
+        result = model.compress_block(block, depth, sufficient)
+        words.append(model.config_packet(depth, sufficient) | result.size << 32)
+        words.extend(int.from_bytes(block[start:start + 8], "little") for start in range(0, BLOCK_SIZE, 8))
+        words.extend(data for data, _, _ in model.seq_beats(block, depth, sufficient))
+        sizes.append("%d" % result.size)
+    with open(os.path.join(directory, name + ".lane.hex"), "w") as stream:
+        stream.write(HEADER)
+        stream.writelines("%016x\n" % word for word in words)
+        stream.write("%016x\n" % (0xF << 60))
+    return sizes
+
+
 def main():
     directory = sys.argv[1] if len(sys.argv) > 1 else HERE
     os.makedirs(directory, exist_ok=True)
     for name, beats in build_cases().items():
         sizes = write_case(directory, name, beats)
+        print("%-18s %2d blocks  sizes %s" % (name, len(sizes), " ".join(sizes)))
+    for name, blocks in build_lane_cases().items():
+        sizes = write_lane_case(directory, name, blocks)
         print("%-18s %2d blocks  sizes %s" % (name, len(sizes), " ".join(sizes)))
 
 
