@@ -7,7 +7,8 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .SECONDARY:
 .SUFFIXES:
-.PHONY: all ci lane lane-ci lane-place lane-views lane-equivalence lane-ir early-lane clean-lane FORCE
+.PHONY: all ci lane lane-ci lane-place lane-final lane-views lane-equivalence lane-ir early-lane clean-lane \
+  signoff signoff-lane signoff-lane-timing FORCE
 
 all: lane
 
@@ -56,30 +57,57 @@ $(eval $(call lane_stage,scan_swap,flow/scan/swap.tcl,$(LANE)/3_pdn.odb,$(LANE)/
 $(eval $(call lane_stage,global_place,flow/ops_lane/global_place.tcl,$(LANE)/4_scan_swap.odb,$(LANE)/5_global_place.odb))
 $(eval $(call lane_stage,scan_stitch,flow/scan/stitch.tcl,$(LANE)/5_global_place.odb,$(LANE)/6_scan_stitch.odb))
 $(eval $(call lane_stage,detail_place,flow/ops_lane/detail_place.tcl,$(LANE)/6_scan_stitch.odb,$(LANE)/7_detail_place.odb))
+$(eval $(call lane_stage,cts,flow/ops_lane/cts.tcl,$(LANE)/7_detail_place.odb,$(LANE)/8_cts.odb))
+$(eval $(call lane_stage,route,flow/ops_lane/route.tcl,$(LANE)/8_cts.odb,$(LANE)/9_route.odb,flow/ops_lane/reserve_tracks.tcl))
+$(eval $(call lane_stage,eco,flow/ops_lane/eco.tcl,$(LANE)/9_route.odb,$(LANE)/9_eco.odb))
+$(eval $(call lane_stage,finish,flow/ops_lane/finish.tcl,$(LANE)/9_eco.odb,$(LANE)/10_finish.odb))
 
-# The clock tree (8_cts), routing (9_route) and finishing stages follow in the same way, the last
-# writing $(LANE)/final/ops_lane.odb and .gds for sign-off. ECO scripts then run on that database.
+# LANE HAND-OFF
+# The finished database, its DEF and netlist, and the GDS with the kit's cells merged in. The kit's
+# SRAMs have no layout and stay empty cells.
+LANE_FINAL := $(LANE)/final
+KIT := $(FLOW_HOME)/platforms/asap7
+LANE_LEFS = $(shell echo 'source flow/common/kit.tcl; puts [concat $$tech_lef $$cell_lefs $$macro_lefs]' | tclsh)
+LANE_CELL_GDS = $(sort $(wildcard $(KIT)/gds/asap7sc7p5t_28_*_220121a.gds))
+
+$(LANE_FINAL)/ops_lane.def: $(LANE)/10_finish.odb
+	@echo "ops_lane: final database, DEF and netlist"
+	@mkdir -p $(@D)
+	@cp $(LANE)/10_finish.odb $(LANE_FINAL)/ops_lane.odb
+	@cp $(LANE)/10_finish.v $(LANE_FINAL)/ops_lane.v
+	@cp $(LANE)/10_finish.def $@
+
+$(LANE_FINAL)/ops_lane.odb $(LANE_FINAL)/ops_lane.v: $(LANE_FINAL)/ops_lane.def
+
+$(LANE_FINAL)/ops_lane.gds: $(LANE_FINAL)/ops_lane.def flow/common/stream.py
+	@echo "ops_lane: GDS"
+	@klayout -zz -rd design=ops_lane -rd def_file=$< -rd lyt=$(KIT)/KLayout/asap7.lyt \
+	  -rd lefs='$(LANE_LEFS)' -rd gds='$(LANE_CELL_GDS)' -rd empty='fakeram.*' -rd out=$@ \
+	  -r flow/common/stream.py > $(LANE)/reports/stream.log 2>&1 || { tail -20 $(LANE)/reports/stream.log; exit 1; }
+	@tail -1 $(LANE)/reports/stream.log
+
+lane-final: $(LANE_FINAL)/ops_lane.def $(LANE_FINAL)/ops_lane.gds
 
 lane-place: $(LANE)/7_detail_place.odb
 
 # LANE VIEWS
-# The abstract and one Liberty view per corner, each corner in a session of its own.
+# The abstract and one Liberty view per corner of the finished lane, each corner in a session of its own.
 LANE_VIEWS := $(LANE)/views/ops_lane.lef $(foreach corner,SS TT FF,$(LANE)/views/ops_lane_$(corner).lib)
 
 $(LANE)/views/ops_lane.lef: $(LANE)/stamps/views_lef
 	@echo "ops_lane: abstract"
 	@mkdir -p $(@D)
-	@FLOW_VIEW=lef $(call place_and_route,ops_lane,flow/ops_lane/views.tcl,$(LANE)/7_detail_place.odb,$@,$(LANE)/reports/views_lef.log) \
+	@FLOW_VIEW=lef $(call place_and_route,ops_lane,flow/ops_lane/views.tcl,$(LANE_FINAL)/ops_lane.odb,$@,$(LANE)/reports/views_lef.log) \
 	  || { tail -30 $(LANE)/reports/views_lef.log; exit 1; }
 
 $(LANE)/views/ops_lane_%.lib: $(LANE)/stamps/views_%
 	@echo "ops_lane: timing view $*"
 	@mkdir -p $(@D)
-	@FLOW_VIEW=lib FLOW_CORNER=$* $(call place_and_route,ops_lane,flow/ops_lane/views.tcl,$(LANE)/7_detail_place.odb,$@,$(LANE)/reports/views_$*.log) \
+	@FLOW_VIEW=lib FLOW_CORNER=$* $(call place_and_route,ops_lane,flow/ops_lane/views.tcl,$(LANE_FINAL)/ops_lane.odb,$@,$(LANE)/reports/views_$*.log) \
 	  || { tail -30 $(LANE)/reports/views_$*.log; exit 1; }
 
-$(LANE)/stamps/views_%: FORCE $(LANE)/7_detail_place.odb flow/ops_lane/views.tcl $(LANE_SETUP)
-	@$(call stamp,$^,$* $(call place_and_route,ops_lane,flow/ops_lane/views.tcl,$(LANE)/7_detail_place.odb,,))
+$(LANE)/stamps/views_%: FORCE $(LANE_FINAL)/ops_lane.odb flow/ops_lane/views.tcl $(LANE_SETUP)
+	@$(call stamp,$^,$* $(call place_and_route,ops_lane,flow/ops_lane/views.tcl,$(LANE_FINAL)/ops_lane.odb,,))
 
 lane-views: $(LANE_VIEWS)
 
@@ -108,8 +136,8 @@ lane-equivalence: $(LANE_EQ)/in/net.v $(LANE_EQ)/in/ref.v
 	@tail -3 $(LANE_EQ)/check.log
 
 # LANE POWER GRID
-# Static drop with every M6 strap as a source, against the lane's 1% share.
-lane-ir: $(LANE)/7_detail_place.odb
+# Static drop of the finished lane with every M6 strap as a source, against the lane's 1% share.
+lane-ir: $(LANE_FINAL)/ops_lane.odb
 	@echo "ops_lane: static IR drop"
 	@$(call place_and_route,ops_lane,flow/ops_lane/ir.tcl,$<,,$(LANE)/reports/ir.log) \
 	  || { tail -30 $(LANE)/reports/ir.log; exit 1; }
@@ -118,6 +146,22 @@ lane-ir: $(LANE)/7_detail_place.odb
 # LANE SIGN-OFF
 early-lane: $(LANE)/7_detail_place.odb
 	signoff run signoff/ops_lane.toml --early $(LANE)/7_detail_place.def
+
+# The whole sign-off of the finished lane, then the project's own checks on it. Every step runs,
+# and the target fails if any of them failed. The timing groups alone take a few minutes between
+# layouts (signoff-lane-timing).
+LANE_SIGNOFF_TIMING := slack,electrical,clocks,sdc,constrained,exceptions
+
+signoff-lane: lane-final lane-views
+	@status=0; \
+	signoff run signoff/ops_lane.toml -j 8 --out $(BUILD)/signoff/lane_full || status=1; \
+	$(call scan_shift,run --top ops_lane --netlist $(LANE_FINAL)/ops_lane.v --work $(SCAN)/lane) || status=1; \
+	$(call vt_mix,$(LANE_FINAL)/ops_lane.def) || status=1; \
+	$(call hold_buffers,$(LANE_FINAL)/ops_lane.def) || status=1; \
+	exit $$status
+
+signoff-lane-timing: lane-final
+	signoff run signoff/ops_lane.toml --only $(LANE_SIGNOFF_TIMING) -j 8 --out $(BUILD)/signoff/lane_timing
 
 # FUNCTION
 # The model's self-tests, and the sign-off's bench and mutant checks of each level's RTL.
@@ -132,7 +176,10 @@ function-top:
 	signoff run signoff/ops_top.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/function_top
 
 # TARGETS
-lane: lane-place lane-views
+lane: lane-final lane-views
+
+# Each level adds its own sign-off here.
+signoff: signoff-lane
 
 # Continuous integration takes the lane through placement, proves the stitched netlist and runs
 # the early sign-off on the placed lane. Other levels add their own prerequisites to ci.

@@ -38,3 +38,63 @@ route and DRC from detailed route.
      - n/a
      - n/a
      - ``placement.rst``
+   * - top, scan stitching on the rederived lane
+     - after c4612ff
+     - detailed placement
+     - +88.0
+     - 0
+     - +7.9
+     - n/a
+     - n/a
+     - n/a
+     - ``top_scan_stitch.rst``
+   * - top, H-tree to GDS on the routed lane
+     - after c4612ff
+     - GDS
+     - +79.4
+     - 0
+     - +39.6
+     - 0
+     - 1,453
+     - 3,406
+     - ``top_clock_tree.rst``, ``top_route.rst``
+   * - top and lanes, flat timing
+     - after c4612ff
+     - extracted, both levels
+     - +37.3
+     - 0
+     - +33.9
+     - n/a
+     - n/a
+     - n/a
+     - ``top_flat_timing.rst``
+   * - lane, clock tree with SRAMs on leaf nets
+     - after c4612ff
+     - clock tree
+     - +4.2
+     - 0
+     - +8.1 (FF)
+     - n/a
+     - n/a
+     - 9,893
+     - ``lane_sram_clock.rst``
+   * - lane, routed and signed off, M1 rails
+     - after c4612ff
+     - sign-off
+     - +33.0
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0 (43 in the deck)
+     - 9,798
+     - ``lane_sram_clock.rst``, ``lane_v1_spacing.rst``
+   * - lane, routed and signed off, M1 and M2 rails
+     - after c4612ff
+     - sign-off
+     - +42.6
+     - 0
+     - +9.9 (FF)
+     - 0
+     - 0 (0 in the deck)
+     - 9,809
+     - ``lane_v1_spacing.rst``

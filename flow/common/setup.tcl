@@ -25,6 +25,9 @@ if {[file extension $::env(FLOW_IN)] eq ".odb"} {
 set block [ord::get_db_block]
 set_dont_use $dont_use
 
+# A database from behind the clock tree times propagated clocks, and its port budgets follow the tree.
+if {$block ne "NULL" && [odb::dbBoolProperty_find $block clock_tree_built] ne "NULL"} { set ::clock_tree_built 1 }
+
 # CONSTRAINTS
 flow_strict_queries
 read_sdc $sdc_file
@@ -45,3 +48,19 @@ proc flow_routing_layers {} {
   set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 }
 if {[llength [$block getTrackGrids]]} { flow_routing_layers }
+
+# SLACK BY CORNER
+# Worst setup slack, its total and worst hold slack at every loaded corner, in ps.
+proc flow_report_corners {report} {
+  global flow_corners
+  set file [open $report w]
+  foreach corner $flow_corners {
+    set scene [sta::find_scene $corner]
+    puts $file [format "%s setup %.1f tns %.1f hold %.1f hold_tns %.1f" $corner \
+      [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e12 * [sta::worst_slack_scene $scene min]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+  }
+  close $file
+}

@@ -3,7 +3,9 @@ set ideal_port_drivers 1
 source flow/ops_lane/setup.tcl
 
 # TIMING VIEW
+# The finished lane is timed on its extracted wires with its clock tree propagated.
 if {$::env(FLOW_VIEW) eq "lib"} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
   write_timing_model -corner $::env(FLOW_CORNER) -library_name ops_lane_$::env(FLOW_CORNER) -cell_name ops_lane $::env(FLOW_OUT)
   exit
 }
