@@ -58,7 +58,8 @@
       "+test=check +case=config_packets +seed=8",
       "+test=check +case=overlap +seed=9",
       "+test=check +case=reuse +seed=10",
-      "+test=idle_reset +case=reset_pre +seed=11"
+      "+test=idle_reset +case=reset_pre +seed=11",
+      "+test=check +case=window_wait +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -265,6 +265,9 @@ def build_cases():
         else:
             reuse.append(near_miss_block(rng, 32))
     cases["reuse"] = blocks_stream(reuse)
+
+    # The third block of a burst goes to lane 2.
+    cases["window_wait"] = blocks_stream([window_wait_block(seed) for seed in (1, 2, 3, 4)])
     return cases
 
 
@@ -285,6 +288,40 @@ def window_start_block(seed=1111):
         middle = start + 150
         second = 700 + 53 * window
         block[middle:middle + 40] = block[middle - second:middle - second + 40]
+    return bytes(block)
+
+
+def window_wait_block(seed):
+    """A forward pass that waits at window 7 right after a sufficient match, then 30 and 31 byte matches.
+
+    Window 5 takes long to emit: its first sequence carries about 2,600
+    literals from byte 0, and about 80 sequences of one literal and a 4-byte
+    match at offset 5 follow. Window 6 is mostly zeros, which the finder
+    skips 32 positions at a time, so the pass reaches window 7 first and
+    waits there with the sufficient match at its first position priced to the
+    farthest node. Later in window 7, position 3799 finds 30 bytes and 3800
+    finds 31, at other offsets, and the parse takes the 31-byte match.
+    """
+    rng = random.Random(seed)
+    block = bytearray(random_block(rng))
+
+    # short sequences in window 5
+    word = random_block(rng, 4)
+    for start in range(2600, 6 * 512 - 4, 5):
+        block[start + 1:start + 5] = word
+
+    # zeros in window 6, then a sufficient match at window 7's start
+    block[6 * 512:3536] = bytes(3536 - 6 * 512)
+    block[7 * 512:7 * 512 + 40] = block[3536:3576]
+
+    # 30 bytes at pair - 1, 31 bytes at pair
+    pair = 3800
+    first_copy, second_copy = 3660, 3720
+    block[first_copy:first_copy + 30] = block[pair - 1:pair + 29]
+    block[first_copy + 30] = block[pair + 29] ^ 0x55
+    block[second_copy:second_copy + 31] = block[pair:pair + 31]
+    block[second_copy + 31] = block[pair + 31] ^ 0x55
+    block[second_copy - 1] = block[pair - 1] ^ 0x55
     return bytes(block)
 
 
