@@ -98,3 +98,13 @@ route and DRC from detailed route.
      - 0 (0 in the deck)
      - 9,809
      - ``lane_v1_spacing.rst``
+   * - top, whole sign-off (bumps at 33.6 um)
+     - after c4612ff
+     - GDS, sign-off
+     - +112.3
+     - 0
+     - +46.3
+     - 0
+     - 1,453
+     - 3,406
+     - ``top_route.rst``

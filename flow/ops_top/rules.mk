@@ -1,6 +1,7 @@
 TOP := $(BUILD)/ops_top
 
-.PHONY: top top-synth top-floorplan top-place top-ir top-floorplan-check early-top top-ci clean-top
+.PHONY: top top-synth top-floorplan top-place top-clock top-repair top-global-route top-route top-eco top-final top-gds top-picture \
+  top-flat-timing top-clock-report signoff-top signoff-top-timing top-ir top-floorplan-check early-top top-ci clean-top
 
 # TOP SOURCES
 # The lane is a hardened block here: ops_lane.sv gives its ports, and its views give its timing.
@@ -32,7 +33,7 @@ top-synth: $(TOP)/synth/ops_top.v
 define top_stage
 $(4): $(TOP)/stamps/$(1)
 	@echo "ops_top: $(1)"
-	@mkdir -p $(TOP)/reports
+	@mkdir -p $(TOP)/reports $(dir $(4))
 	@$$(call place_and_route,ops_top,$(2),$(3),$(4),$(TOP)/reports/$(1).log) \
 	  || { tail -30 $(TOP)/reports/$(1).log; exit 1; }
 
@@ -46,17 +47,105 @@ $(eval $(call top_stage,scan_swap,flow/scan/swap.tcl,$(TOP)/3_pdn.odb,$(TOP)/4_s
 $(eval $(call top_stage,global_place,flow/ops_top/global_place.tcl,$(TOP)/4_scan_swap.odb,$(TOP)/5_global_place.odb))
 $(eval $(call top_stage,scan_stitch,flow/ops_top/scan_stitch.tcl,$(TOP)/5_global_place.odb,$(TOP)/6_scan_stitch.odb))
 $(eval $(call top_stage,detail_place,flow/ops_top/detail_place.tcl,$(TOP)/6_scan_stitch.odb,$(TOP)/7_detail_place.odb))
+$(eval $(call top_stage,clock_tree,flow/ops_top/clock_tree.tcl,$(TOP)/7_detail_place.odb,$(TOP)/8_clock_tree.odb))
+$(eval $(call top_stage,repair,flow/ops_top/repair.tcl,$(TOP)/8_clock_tree.odb,$(TOP)/9_repair.odb))
+$(eval $(call top_stage,global_route,flow/ops_top/global_route.tcl,$(TOP)/9_repair.odb,$(TOP)/10_global_route.odb))
+$(eval $(call top_stage,detail_route,flow/ops_top/detail_route.tcl,$(TOP)/10_global_route.odb,$(TOP)/11_detail_route.odb))
+$(eval $(call top_stage,eco,flow/ops_top/eco.tcl,$(TOP)/11_detail_route.odb,$(TOP)/12_eco.odb))
+$(eval $(call top_stage,finish,flow/ops_top/finish.tcl,$(TOP)/12_eco.odb,$(TOP)/final/ops_top.odb))
 
 top-floorplan: $(TOP)/4_scan_swap.odb
 top-place: $(TOP)/7_detail_place.odb
+top-clock: $(TOP)/8_clock_tree.odb
+top-repair: $(TOP)/9_repair.odb
+top-global-route: $(TOP)/10_global_route.odb
+top-route: $(TOP)/11_detail_route.odb
+top-eco: $(TOP)/12_eco.odb
+top-final: $(TOP)/final/ops_top.odb
+
+# GDS
+# The routed top streamed with the kit's cells and the lane's own GDS under each lane instance.
+# The kit's SRAMs have no layout and stay empty cells.
+TOP_FINAL := $(TOP)/final
+TOP_KIT := $(FLOW_HOME)/platforms/asap7
+TOP_LANE_GDS ?= $(LANE)/final/ops_lane.gds
+TOP_STREAM_LEFS = $(shell echo 'source flow/common/kit.tcl; puts [concat $$tech_lef $$cell_lefs $$macro_lefs]' | tclsh) \
+  $(TOP_LANE_VIEWS)/ops_lane.lef
+
+$(TOP_FINAL)/ops_top.def $(TOP_FINAL)/ops_top.v $(TOP_FINAL)/ops_top.spef: $(TOP_FINAL)/ops_top.odb
+
+$(TOP_FINAL)/ops_top.gds: $(TOP_FINAL)/ops_top.def $(TOP_LANE_GDS) $(TOP_LANE_VIEWS)/ops_lane.lef scripts/merge_gds.py
+	@echo "ops_top: GDS"
+	@python3 scripts/merge_gds.py --def $< --top ops_top --tech $(TOP_KIT)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(TOP_STREAM_LEFS)) $(foreach vt,L R SL,--gds $(TOP_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --block ops_lane=$(TOP_LANE_GDS) --allow-empty 'fakeram*' --out $@ > $(TOP)/reports/stream.log 2>&1 \
+	  || { tail -20 $(TOP)/reports/stream.log; exit 1; }
+	@tail -1 $(TOP)/reports/stream.log
+
+top-gds: $(TOP_FINAL)/ops_top.gds
+
+$(TOP)/reports/ops_top.png: $(TOP_FINAL)/ops_top.gds scripts/layout_picture.py
+	@python3 scripts/layout_picture.py $< $@ --layers $(TOP_KIT)/KLayout/asap7.lyp
+
+top-picture: $(TOP)/reports/ops_top.png
+
+# FLAT TIMING
+# Both levels' netlists, the top's parasitics and the lane's under each lane instance, timed in one
+# session for each mode and corner. The lane's parasitics are extracted here from its finished database.
+FLAT := $(TOP)/flat
+TOP_LANE_DB ?= $(LANE)/final/ops_lane.odb
+TOP_LANE_NETLIST ?= $(LANE)/final/ops_lane.v
+flat_inputs = FLAT_MODE=$(1) FLAT_CORNERS='$(2)' FLAT_TOP_NETLIST=$(TOP_FINAL)/ops_top.v \
+  FLAT_TOP_SPEF=$(TOP_FINAL)/ops_top.spef FLAT_LANE_NETLIST=$(TOP_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT)/ops_lane.spef
+FLAT_INPUTS := $(TOP_FINAL)/ops_top.v $(TOP_FINAL)/ops_top.spef $(TOP_LANE_NETLIST) $(FLAT)/ops_lane.spef \
+  scripts/flat_setup.tcl constraints/ops_top_func.sdc constraints/ops_top_shift.sdc
+
+$(FLAT)/ops_lane.spef: $(TOP_LANE_DB) flow/ops_top/lane_parasitics.tcl
+	@echo "ops_top: lane parasitics"
+	@mkdir -p $(FLAT)
+	@$(call place_and_route,ops_lane,flow/ops_top/lane_parasitics.tcl,$<,$@,$(FLAT)/lane_parasitics.log) \
+	  || { tail -20 $(FLAT)/lane_parasitics.log; exit 1; }
+
+define flat_run
+$(FLAT)/flat_$(1)_$(2).rpt: $(FLAT_INPUTS) scripts/flat_timing.tcl
+	@echo "ops_top: flat timing $(1) $(2)"
+	@$(call flat_inputs,$(1),$(2)) $$(call place_and_route,ops_top,scripts/flat_timing.tcl,,$$@,$(FLAT)/flat_$(1)_$(2).log) \
+	  || { tail -20 $(FLAT)/flat_$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,func shift,$(foreach corner,SS FF,$(eval $(call flat_run,$(mode),$(corner)))))
+FLAT_REPORTS := $(foreach mode,func shift,$(foreach corner,SS FF,$(FLAT)/flat_$(mode)_$(corner).rpt))
+
+# Lane budgets from the functional mode at both corners, with 10 ps on the safe side.
+$(FLAT)/lane_budgets.rpt: $(FLAT)/flat_func_SS.rpt $(FLAT)/flat_func_FF.rpt scripts/lane_budgets.py
+	@python3 scripts/lane_budgets.py $(FLAT)/flat_ports_func_SS.tsv $(FLAT)/flat_ports_func_FF.tsv --out $@
+
+# Every class of path in both modes at both corners must meet setup and hold.
+top-flat-timing: $(FLAT_REPORTS) $(FLAT)/lane_budgets.rpt
+	@cat $(FLAT_REPORTS)
+	@! grep -h "^setup\|^hold" $(FLAT_REPORTS) | awk '$$3 < 0 { found = 1; print "FLAT TIMING FAIL: " $$0 } END { exit !found }'
+
+# CLOCK REPORT
+# Tap arrivals at SS and FF, the segment budgets, insertion and global skew on the flat design.
+$(FLAT)/clock_report.rpt: $(FLAT_INPUTS) scripts/clock_report.tcl
+	@echo "ops_top: clock report"
+	@$(call flat_inputs,func,SS FF) $(call place_and_route,ops_top,scripts/clock_report.tcl,,$@,$(FLAT)/clock_report.log) \
+	  || { tail -20 $(FLAT)/clock_report.log; exit 1; }
+
+top-clock-report: $(FLAT)/clock_report.rpt
+	@cat $<
 
 # STATIC IR DROP
-# The placed grid with the bumps as sources, against the top's 2% share.
-top-ir: $(TOP)/7_detail_place.odb flow/ops_top/ir.tcl
+# The finished grid with the bumps as sources, against the top's 2% share. Each lane carries the
+# power of the lane's own sign-off run.
+TOP_LANE_POWER_REPORT ?= $(BUILD)/signoff/lane_full/report.json
+top-ir: $(TOP_FINAL)/ops_top.odb flow/ops_top/ir.tcl
 	@echo "ops_top: static IR drop"
-	@$(call place_and_route,ops_top,flow/ops_top/ir.tcl,$<,$(TOP)/reports/ir.rpt,$(TOP)/reports/ir.log) \
+	@TOP_LANE_POWER_REPORT=$(TOP_LANE_POWER_REPORT) TOP_BUMPS=$(TOP) \
+	  $(call place_and_route,ops_top,flow/ops_top/ir.tcl,$<,$(TOP)/reports/ir.rpt,$(TOP)/reports/ir.log) \
 	  || { tail -30 $(TOP)/reports/ir.log; exit 1; }
-	@grep -h "Percentage drop" $(TOP)/reports/ir.rpt
+	@grep -h "lane power\|Net\|Percentage drop" $(TOP)/reports/ir.rpt
+	@awk '/Percentage drop/ { if ($$NF + 0 > $(TOP_IR_BUDGET)) { print "IR FAIL: over $(TOP_IR_BUDGET)%"; exit 1 } }' $(TOP)/reports/ir.rpt
+TOP_IR_BUDGET := 2.0
 
 # FLOORPLAN CHECK
 # The check holds the placed top and the lane's views and placement to the plan, then damages a
@@ -76,8 +165,29 @@ top-floorplan-check: $(TOP)/7_detail_place.odb $(LANE)/7_detail_place.odb
 early-top: $(TOP)/7_detail_place.odb
 	signoff run signoff/ops_top.toml --early $(TOP)/7_detail_place.def
 
+# The whole sign-off of the finished top, then the project's own checks on it. Every step runs,
+# and the target fails if any of them failed. The timing groups alone take a few minutes between
+# layouts (signoff-top-timing).
+TOP_SIGNOFF_TIMING := slack,electrical,clocks,sdc,constrained,exceptions
+
+signoff-top: top-final top-gds
+	@status=0; \
+	signoff run signoff/ops_top.toml -j 8 --out $(BUILD)/signoff/top_full || status=1; \
+	$(MAKE) --no-print-directory top-clock-report || status=1; \
+	$(MAKE) --no-print-directory top-flat-timing || status=1; \
+	$(MAKE) --no-print-directory top-ir || status=1; \
+	$(MAKE) --no-print-directory check-scan-top CHECK_TOP_NETLIST=$(TOP_FINAL)/ops_top.v || status=1; \
+	$(call vt_mix,$(TOP_FINAL)/ops_top.def --block ops_lane) || status=1; \
+	$(call hold_buffers,$(TOP_FINAL)/ops_top.def --block ops_lane) || status=1; \
+	exit $$status
+
+signoff-top-timing: top-final top-gds
+	signoff run signoff/ops_top.toml --only $(TOP_SIGNOFF_TIMING) -j 8 --out $(BUILD)/signoff/top_timing
+
+signoff: signoff-top
+
 # TARGETS
-top: top-place
+top: top-final top-gds
 
 # Continuous integration places the top on the lane's views and holds it to the floorplan plan.
 top-ci: top-floorplan-check early-top

@@ -1,17 +1,16 @@
 source flow/ops_top/setup.tcl
 
-set scan_masters [lmap {plain scan} $scan_twins { set scan }]
-
 # SPINE FLOPS
 # Angles around the die's center put the spine's flops in the order SW, SE, NE, NW, and
-# four equal arcs give each lane the quarter nearest its port edge.
+# four equal arcs give each lane the quarter nearest its port edge. A scan flop is known by its
+# SI pin, not by its cell, because timing-driven placement resizes flops (to SDFHx4 among others).
 set die [$block getDieArea]
 set center_x [expr {([$die xMin] + [$die xMax]) / 2.0}]
 set center_y [expr {([$die yMin] + [$die yMax]) / 2.0}]
 set flops {}
 foreach inst [$block getInsts] {
-  if {![regexp {^(\w+?)_ASAP7_75t_\w+$} [[$inst getMaster] getName] -> base]} continue
-  if {$base ni $scan_masters} continue
+  if {[[$inst getMaster] findMTerm SI] eq "NULL"} continue
+  if {[string match $synchronizer_pattern [$inst getName]]} continue
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0}]

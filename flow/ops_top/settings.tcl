@@ -21,9 +21,17 @@ set south_ports {clk rst_n scan_en scan_in scan_out}
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
+# CLOCK TREE
+set clock_buffers {BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}  ;# tried in this order
+set clock_threshold L
+set clock_slew_target 40.0            ;# ps at SS, at every H-tree load
+set clock_pad_buffer BUFx4
+set tree_buffers {BUFx4 BUFx8 BUFx12f}
+set lane_insertion_default 0.0        ;# ps, until the lane view carries its own tree
+
 # POWER
 set mesh_pitch 8.64                   ;# each 16 um bump covers straps of both nets
-set bump_pitch 33.6                  ;# bumps of one net 47.5 um apart on the diagonal
+set bump_pitch 25.2                  ;# bumps of one net 35.6 um apart on the diagonal
 set bump_size 16
 set ir_budget 2.0
 set lane_power_mw 30.0                ;# estimate: 12.5 mW of SRAMs and about 17 mW of logic

@@ -35,8 +35,11 @@ set block [ord::get_db_block]
 set_dont_use $dont_use
 
 # CONSTRAINTS
+# Behind the H-tree the port budgets count from the registers' mean clock arrival.
 flow_strict_queries
+if {[$block findInst clock_root] ne "NULL"} { set ::clock_tree_built 1 }
 read_sdc $sdc_file
+if {[info exists ::clock_tree_built]} { set_propagated_clock [all_clocks] }
 
 # The layout leaves the shift enable free, so that repair also sees the scan paths for hold.
 unset_case_analysis [get_ports scan_en]
@@ -55,3 +58,19 @@ proc flow_routing_layers {} {
   set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 }
 if {[llength [$block getTrackGrids]]} { flow_routing_layers }
+
+# SLACK BY CORNER
+# Worst setup slack, its total, and worst hold slack and its total at each loaded corner, in ps.
+proc report_corner_slack {report} {
+  global flow_corners
+  set file [open $report w]
+  foreach corner $flow_corners {
+    set scene [sta::find_scene $corner]
+    puts $file [format "%s setup %.1f tns %.1f hold %.1f hold_tns %.1f" $corner \
+      [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e12 * [sta::worst_slack_scene $scene min]}] \
+      [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+  }
+  close $file
+}

@@ -1,0 +1,117 @@
+source scripts/flat_setup.tcl
+
+set corner [lindex $flat_corners 0]
+set mode $::env(FLAT_MODE)
+set tag ${mode}_$corner
+
+# PATH CLASSES
+# Registers by level: each lane and the spine. A path class is a pair of levels, so that ring hops
+# between lanes and links between a lane and the spine are read apart from paths inside a level.
+set levels [concat $lanes top]
+foreach level $levels { set registers($level) {} }
+foreach cell [all_registers] {
+  set name [get_full_name $cell]
+  set level top
+  foreach lane $lanes { if {[string match $lane/* $name]} { set level $lane } }
+  lappend registers($level) $cell
+}
+
+proc class_of {from to} {
+  if {$from eq "top" && $to eq "top"} { return spine }
+  if {$from eq $to} { return lane }
+  if {$from ne "top" && $to ne "top"} { return ring_hop }
+  if {$from eq "top"} { return spine_to_lane }
+  return lane_to_spine
+}
+
+proc worst_path {check args} {
+  set ends [find_timing_paths -path_delay $check -group_path_count 1 {*}$args]
+  if {![llength $ends]} { return {} }
+  set end [lindex $ends 0]
+  list [get_property $end slack] [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]
+}
+
+set classes {lane ring_hop lane_to_spine spine_to_lane spine port}
+set file [open $reports/flat_$tag.rpt w]
+puts $file "$mode $corner: worst slack by class of path, and endpoints that fail, ps"
+foreach check {max min} {
+  set worst [dict create]
+  foreach from $levels {
+    foreach to $levels {
+      set found [worst_path $check -from $registers($from) -to $registers($to)]
+      if {![llength $found]} continue
+      set class [class_of $from $to]
+      if {![dict exists $worst $class] || [lindex $found 0] < [lindex [dict get $worst $class] 0]} {
+        dict set worst $class $found
+      }
+    }
+  }
+  foreach found [list [worst_path $check -from [all_inputs]] [worst_path $check -to [all_outputs]]] {
+    if {[llength $found] && (![dict exists $worst port] || [lindex $found 0] < [lindex [dict get $worst port] 0])} {
+      dict set worst port $found
+    }
+  }
+  set failing [llength [find_timing_paths -path_delay $check -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
+  foreach class $classes {
+    set name [expr {$check eq "max" ? "setup" : "hold"}]
+    if {![dict exists $worst $class]} {
+      puts $file [format "%-5s %-14s no paths" $name $class]
+      continue
+    }
+    lassign [dict get $worst $class] slack start end
+    puts $file [format "%-5s %-14s %8.1f  %s -> %s" $name $class $slack $start $end]
+  }
+  puts $file [format "%-5s failing endpoints %d" [expr {$check eq "max" ? "setup" : "hold"}] $failing]
+}
+close $file
+
+# LANE PORTS
+# For every port of every lane, the delay that the outside takes, counted from the mean clock
+# arrival at that lane's registers as the lane's own constraints count it: input arrival less
+# that mean, and for outputs the period, the mean and the uncertainty less the required time.
+set period [get_property [get_clocks clk] period]
+set setup_uncertainty 35.0
+set hold_uncertainty 10.0
+set table [open $reports/flat_ports_$tag.tsv w]
+puts $table "lane\tport\tdirection\tmax\tmin"
+foreach lane $lanes {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![string match $lane/* [get_full_name $pin]]} continue
+    if {[get_property [get_cells -of_objects $pin] is_macro]} continue
+    lassign [clock_arrival $pin $corner] early late
+    set total [expr {$total + ($early + $late) / 2}]
+    incr count
+  }
+  set mean [expr {$total / $count}]
+  foreach port [get_pins $lane/*] {
+    set name [string range [get_full_name $port] [string length $lane/] end]
+    if {$name eq "clk"} continue
+    set direction [get_property $port direction]
+    set worst -inf
+    set least inf
+    foreach leaf [lane_port_leaves $lane $name] {
+      if {$direction eq "input" && [get_property $leaf direction] eq "input"} {
+        set late [get_property $leaf arrival_max]
+        set early [get_property $leaf arrival_min]
+        if {$late eq "" || $early eq ""} continue
+        set worst [expr {max($worst, $late - $mean)}]
+        set least [expr {min($least, $early - $mean)}]
+      } elseif {$direction eq "output" && [get_property $leaf direction] eq "output"} {
+        set late [get_property $leaf required_max]
+        set early [get_property $leaf required_min]
+        if {$late eq "" || $early eq ""} continue
+        set worst [expr {max($worst, $period + $mean - $setup_uncertainty - $late)}]
+        set least [expr {min($least, $mean + $hold_uncertainty - $early)}]
+      }
+    }
+    if {$worst == -Inf || $least == Inf || abs($worst) > 1e6 || abs($least) > 1e6} continue
+    puts $table [format "%s\t%s\t%s\t%.1f\t%.1f" $lane $name $direction $worst $least]
+  }
+}
+close $table
+
+set file [open $reports/flat_$tag.rpt]
+puts [read $file]
+close $file
