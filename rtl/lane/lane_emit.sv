@@ -455,8 +455,17 @@ module lane_emit #(
 
   // CHECKS
 
+  // A random start state is never judged: the checks arm at the first reset.
+  bit checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (credits <= 3'd4)
         else $error("lane_emit: %0d seq credits held", credits);
       if (fetch_arriving) begin

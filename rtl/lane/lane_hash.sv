@@ -451,8 +451,17 @@ module lane_hash (
 
   // ASSERTIONS
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push && push_pos[2:0] == 3'd7 |-> !held || held_write);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) push |-> queue_count < 4'(QUEUE_DEPTH) || entry_pop);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_head && mod_write));
+  // A random start state is never judged: the checks arm at the first reset.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) push && push_pos[2:0] == 3'd7 |-> !held || held_write);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) push |-> queue_count < 4'(QUEUE_DEPTH) || entry_pop);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(read_head && mod_write));
 
 endmodule

@@ -466,14 +466,23 @@ module lane_match (
 
   // ASSERTIONS
 
+  // A random start state is never judged: the checks arm at the first reset.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic [12:0] visit_distance;
 
   assign visit_distance = 13'(issue_pos) - 13'(issue_cand);
 
   // Every candidate that takes a step lies 1 to 4,095 bytes behind its position.
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     issue_chain |-> visit_distance >= 13'd1 && visit_distance <= 13'd4095);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(done && take_empty));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) emit |-> out_count < 3'd4 || out_pop);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(done && take_empty));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) emit |-> out_count < 3'd4 || out_pop);
 
 endmodule

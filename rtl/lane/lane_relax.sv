@@ -370,17 +370,26 @@ module lane_relax #(
 
   // CHECKS
 
+  // A random start state is never judged: the checks arm at the first reset.
+  bit checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && match_valid && match_ready) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed && match_valid && match_ready) begin
       assert (match_pos == position[11:0])
         else $error("lane_relax: match entry %0d arrived for position %0d", match_pos, position);
     end
-    if (rst_n && has_match) begin
+    if (rst_n && checks_armed && has_match) begin
       assert ({1'b0, position} + {7'd0, match_length} <= (position[11:9] == 3'd7 ? 14'd4091 : {2'd0, position[11:9], 9'd0} + 14'd512)
               && match_offset != 12'd0 && match_length <= cfg_sufficient)
         else $error("lane_relax: match %0d/%0d at %0d breaks its window", match_length, match_offset, position);
     end
-    if (rst_n && settle && forced) begin
+    if (rst_n && checks_armed && settle && forced) begin
       assert (slot_valid[1])
         else $error("lane_relax: sufficient match end %0d has no arrival", position);
     end

@@ -297,8 +297,17 @@ module lane_trace (
 
   // CHECKS
 
+  // A random start state is never judged: the checks arm at the first reset.
+  bit checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(node_write && trace_access && node_bank == window[0]))
         else $error("lane_trace: forward pass and trace share node bank %0d", node_bank);
       assert (!(node_write && record_read && node_bank == record_bank))

@@ -198,7 +198,16 @@ module lane_window (
 
   // ASSERTIONS
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) cand_read |=> !cand_read);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lit_pending && lit_waited |-> lit_access);
+  // A random start state is never judged: the checks arm at the first reset.
+  bit checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) cand_read |=> !cand_read);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) lit_pending && lit_waited |-> lit_access);
 
 endmodule
