@@ -170,10 +170,10 @@ model-test:
 	python3 model/test_model.py
 
 function-lane:
-	signoff run signoff/ops_lane.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/function_lane
+	signoff run signoff/ops_lane.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/function_lane
 
 function-top:
-	signoff run signoff/ops_top.toml --only lock,design,bench,mutants -j 4 --out $(BUILD)/signoff/function_top
+	signoff run signoff/ops_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/function_top
 
 # TARGETS
 lane: lane-final lane-views
