@@ -121,11 +121,22 @@ Unit                Function
 ``lane_ctrl``       block and parse-window sequencing
 ==================  ==================================================================
 
-The forward pass's settle-and-price step is the one loop that cannot be
-pipelined. Both outcomes of the settle decision (run continues, run
-restarts) are computed for all ``W`` price slots from registered values, and
-the decision selects late. ``W`` is the sizing parameter, planned at 16 and
-allowed from 8 to 32. It changes only the cycle count, never the result.
+The forward pass's settle step is the one loop that cannot be pipelined,
+because each literal's price depends on the run length settled at the
+position before. We take pricing out of that loop. A settled node's match
+lengths are priced in the cycles after it settles, which is safe because the
+nearest node a match reaches, ``i + 4``, settles at least three cycles later.
+The loop that is left is a compare of the pending match arrival against the
+literal's cost and a select of precomputed outcomes, and the register that
+closes it holds the cost of a literal from the last settled node, so no
+adder sits in the loop. The pending arrivals need 32 slots (the longest
+match) rather than ``S + 3``.
+
+``W`` (match lengths priced per cycle) is the sizing parameter, allowed from
+8 to 32. It changes only the cycle count, never the result. With pricing out
+of the loop it moves the cell count little, and we set it to 32, the legal
+value nearest the planned lane size (``runs/first_synthesis.rst``). Every
+match is then priced in one cycle.
 
 Memories
 --------
@@ -167,6 +178,13 @@ margin                         95 ps
 insertion, root to any flop    595 ps at most
 =============================  ==============
 
+Both leg junctions lie over staging SRAMs, so the spine taps stand on the
+bar at the nearest point clear of the SRAM and its halo, beside the leg
+buffer that drives both legs of its side. Every branch, the lanes included,
+is padded at its head toward the latest one. The kit's width table has no
+double width on M6 and M7, so the trunk and the H get double spacing only.
+The measured figures are in ``runs/top_clock_tree.rst``.
+
 Tap arrivals must agree within 15 ps at SS and FF, and global skew stays
 within 100 ps. Port budgets count from the mean clock arrival at the
 registers of each level, so insertion delay cancels, and the spine's local
@@ -181,19 +199,28 @@ axes (NW R0, NE MY, SW MX, SE R180), each with its port edge on the
 spine's east-west arm. The arm holds the staging SRAMs and the top logic,
 and the north-south arm is the channel between the lanes.
 
-First estimates, rederived from the first synthesis in ``runs/``:
+The plan's first estimates were rederived from the first synthesis
+(``runs/first_synthesis.rst``). Every outline is a whole number of 8.64 um
+steps, the least common multiple of the site, the row height and the M1 to
+M9 pitches, so tracks and pins stay on the top's grid in all four lane
+placements.
 
-====================  =================  ==================================================
-Item                  Size               Derivation
-====================  =================  ==================================================
-lane                  160 x 120 um       26,000 cells (about 3,600 um2 with scan) and 6,320 um2 of SRAM at 53%
-spine arm             90 um high         84 um upright staging SRAM plus margins
-channel               10 um              at most 12 um
-die                   334 x 334 um       two lanes and the channel, two lanes and the arm
-====================  =================  ==================================================
+====================  ==================  ==================================================
+Item                  Size                Derivation
+====================  ==================  ==================================================
+lane                  146.88 x 120.96 um  3,017 um2 of cells after the scan swap and 6,320 um2 of SRAM at 53%, 17 x 14 steps
+spine arm             90 um high          84 um upright staging SRAM with 3 um above and below
+channel               10 um               at most 12 um
+die                   311.04 x 336.96 um  two lanes, the channel and margins; two lanes, the arm and margins; 36 x 39 steps
+====================  ==================  ==================================================
 
-Lane SRAMs stand in columns along the lane's far edge, pins facing each
-other across 6 um channels, so the datapath runs toward the port edge. The
+Lane SRAMs stand in one row under the lane's far edge, from west to east
+``u_node0`` and ``u_node1``, ``u_head``, ``u_chain0`` and ``u_chain1``,
+``u_window_even`` and ``u_window_odd``. Each pair faces its pins across a
+6 um channel, so the datapath runs toward the port edge. With seven macros
+one is unpaired, and ``u_head`` faces the back of ``u_chain0``. Each SRAM
+sits on a row where its M4 pins meet the M4 tracks, with a 1.08 um halo that
+leaves about 3.8 um of rows in each channel for hold buffers. The
 fill, sequence and ring pins sit in the inner half of the port edge, toward
 the die's center, and the clock pin at its midpoint. The staging SRAM pairs
 stand upright at the arm's ends, pins facing a 25 to 30 um logic column that
