@@ -50,7 +50,7 @@ that covers it. Bench runs are named by their ``+case`` argument.
      - The staging SRAMs did not fit an 80 um arm upright, and a facing pair had 1,046 pin nets to escape on M6 alone.
      - high
      - Arm about 90 um high. Each pair stands upright with pins facing a 25 to 30 um logic column.
-     - top floorplan and global route, recorded in ``runs/``
+     - top floorplan and global route, ``runs/top_route.rst``
    * - R8
      - Mirrored lanes fell off the track grid.
      - low
@@ -85,4 +85,4 @@ that covers it. Bench runs are named by their ``+case`` argument.
      - The top's IR analysis had no load for the four lanes.
      - medium
      - Each lane carries its own workload power, SRAMs included, in the top's analysis. A lane with no load fails.
-     - top IR analysis (not run yet)
+     - ``make top-ir``, which stops on a lane with no load, and the sign-off's ``ir`` check, which loads each lane with its own run's power
