@@ -12,7 +12,7 @@ foreach lef [split [expr {[info exists ::env(PICTURE_LEFS)] ? $::env(PICTURE_LEF
 }
 read_def $::env(PICTURE_DEF)
 
-# About 480 pixels across, whatever the die
+# About 400 pixels across, whatever the die
 set die [[ord::get_db_block] getDieArea]
 set width [ord::dbu_to_microns [$die dx]]
-save_image -resolution [expr {$width / 480.0}] $::env(PICTURE_PNG)
+save_image -resolution [expr {$width / 400.0}] $::env(PICTURE_PNG)

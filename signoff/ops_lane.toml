@@ -16,22 +16,164 @@ name = "shift"
 sdc = ["constraints/ops_lane_shift.sdc"]
 
 # PORT BUDGETS
-# One set for all four placements, counted from the mean clock arrival at the lane's registers.
+# One set for all four placements, counted from the mean clock arrival at the lane's registers,
+# from flat timing with 10 ps to spare. The entry for every port holds the loosest of the set, and
+# each port's own entry tightens it.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.05, 0.75]
-output_ns = [0.05, 0.75]
+input_ns = [0.05, 0.27]
+output_ns = [-0.01, 0.12]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+[[timing.port]]
+name = "fill_valid"
+modes = ["func"]
+input_ns = [0.05, 0.75]
+
+[[timing.port]]
+name = "fill_data*"
+modes = ["func"]
+input_ns = [0.03, 0.75]
+
+[[timing.port]]
+name = "fill_credit"
+modes = ["func"]
+output_ns = [-0.02, 0.19]
+
+[[timing.port]]
+name = "seq_valid"
+modes = ["func"]
+output_ns = [-0.02, 0.75]
+
+[[timing.port]]
+name = "seq_data*"
+modes = ["func"]
+output_ns = [-0.06, 0.75]
+
+[[timing.port]]
+name = "seq_bytes*"
+modes = ["func"]
+output_ns = [-0.05, 0.12]
+
+[[timing.port]]
+name = "seq_last"
+modes = ["func"]
+output_ns = [-0.05, 0.75]
+
+[[timing.port]]
+name = "seq_credit"
+modes = ["func"]
+input_ns = [0.03, 0.27]
+
+[[timing.port]]
+name = "ring_in*"
+modes = ["func"]
+input_ns = [0.02, 0.31]
+
+[[timing.port]]
+name = "ring_out*"
+modes = ["func"]
+output_ns = [-0.01, 0.75]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.03, 0.75]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.05, 0.75]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.05, 0.91]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [-0.05, 0.75]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.05, 4.0]
-output_ns = [0.05, 4.0]
+output_ns = [-0.01, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+[[timing.port]]
+name = "fill_valid"
+modes = ["shift"]
+input_ns = [0.05, 4.0]
+
+[[timing.port]]
+name = "fill_data*"
+modes = ["shift"]
+input_ns = [0.03, 4.0]
+
+[[timing.port]]
+name = "fill_credit"
+modes = ["shift"]
+output_ns = [-0.02, 4.0]
+
+[[timing.port]]
+name = "seq_valid"
+modes = ["shift"]
+output_ns = [-0.02, 4.0]
+
+[[timing.port]]
+name = "seq_data*"
+modes = ["shift"]
+output_ns = [-0.06, 4.0]
+
+[[timing.port]]
+name = "seq_bytes*"
+modes = ["shift"]
+output_ns = [-0.05, 4.0]
+
+[[timing.port]]
+name = "seq_last"
+modes = ["shift"]
+output_ns = [-0.05, 4.0]
+
+[[timing.port]]
+name = "seq_credit"
+modes = ["shift"]
+input_ns = [0.03, 4.0]
+
+[[timing.port]]
+name = "ring_in*"
+modes = ["shift"]
+input_ns = [0.02, 4.0]
+
+[[timing.port]]
+name = "ring_out*"
+modes = ["shift"]
+output_ns = [-0.01, 4.0]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.03, 4.0]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.05, 4.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.05, 4.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [-0.05, 4.0]
 
 # MEMORIES
 # The kit's models OR each write into the old word, so the project's own models stand in RTL and netlist runs.

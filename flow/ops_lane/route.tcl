@@ -2,6 +2,7 @@ source flow/ops_lane/setup.tcl
 source flow/ops_lane/reserve_tracks.tcl
 
 flow_reserve_top_tracks
+flow_reserve_port_strip
 
 # GLOBAL ROUTE
 # The stage stops here on any overflow, since detailed routing would only spread the congestion.

@@ -18,3 +18,8 @@ set m6_strap_width 0.288
 set m6_strap_pitch 8.64
 set m6_strap_spacing 4.0
 set m6_strap_offset 2.148
+
+# PORT STRIP
+# The first 0.6 um inside the port edge is left to the top on M5 and M6, so that its vias onto the
+# M5 pins have room for their enclosures. The lane reaches each pin from M4.
+set port_strip_depth 0.6

@@ -11,25 +11,16 @@ if {$::env(FLOW_VIEW) eq "lib"} {
 }
 
 # ABSTRACT
-# M1 to M4 are closed over the whole lane. M5 is closed but for the port pins at the south edge.
-# M6 is closed but for the top's tracks (every third, at y = 0.192 n) and the supply straps, which
-# are the lane's supply pins. Each open track keeps its wire's half width and the 0.032 um spacing.
+# M1 to M4 are closed over the whole lane. M5 and M6 are open in the port strip, where the lane has
+# only its pins and the ends of its M5 straps. Above it M5 is closed, and M6 is closed but for the
+# top's tracks (every third, at y = 0.192 n) and the supply straps, which are the lane's supply
+# pins. Each open track keeps its wire's half width and the 0.032 um spacing.
 set raw [file rootname $::env(FLOW_OUT)]_raw.lef
 write_abstract_lef -bloat_occupied_layers $raw
 set width [ord::dbu_to_microns [[$block getDieArea] xMax]]
 set height [ord::dbu_to_microns [[$block getDieArea] yMax]]
 
-set pin_boxes {}
 set strap_bands {}
-foreach bterm [$block getBTerms] {
-  foreach bpin [$bterm getBPins] {
-    foreach box [$bpin getBoxes] {
-      lappend pin_boxes [list [[$box getTechLayer] getName] \
-        [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
-        [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
-    }
-  }
-}
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
@@ -50,17 +41,18 @@ foreach layer {M1 M2 M3 M4} {
 }
 
 lappend obstructions "    LAYER M5 ;"
-set pin_top 0
-set edge_pins [lsort -real -index 1 [lsearch -all -inline -index 0 $pin_boxes M5]]
-foreach pin $edge_pins { set pin_top [expr {max($pin_top, [lindex $pin 4])}] }
-lappend obstructions [rect 0 [expr {$pin_top + 0.032}] $width $height]
-set x 0
-foreach pin $edge_pins {
-  lassign $pin layer x0 y0 x1 y1
-  if {$x0 - 0.032 > $x} { lappend obstructions [rect $x 0 [expr {$x0 - 0.032}] [expr {$pin_top + 0.032}]] }
-  set x [expr {$x1 + 0.032}]
+lappend obstructions [rect 0 $port_strip_depth $width $height]
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M5"} continue
+      set y0 [ord::dbu_to_microns [$box yMin]]
+      if {$y0 >= $port_strip_depth} continue
+      lappend obstructions [rect [expr {[ord::dbu_to_microns [$box xMin]] - 0.032}] [expr {max(0, $y0 - 0.032)}] \
+        [expr {[ord::dbu_to_microns [$box xMax]] + 0.032}] $port_strip_depth]
+    }
+  }
 }
-lappend obstructions [rect $x 0 $width [expr {$pin_top + 0.032}]]
 
 lappend obstructions "    LAYER M6 ;"
 set track_count [expr {int(round($height / 0.192))}]
@@ -77,7 +69,11 @@ for {set track 0} {$track < $track_count} {incr track} {
     }
     set bands $cut
   }
-  foreach band $bands { lappend obstructions [rect 0 [lindex $band 0] $width [lindex $band 1]] }
+  foreach band $bands {
+    lassign $band b0 b1
+    set b0 [expr {max($b0, $port_strip_depth)}]
+    if {$b1 > $b0} { lappend obstructions [rect 0 $b0 $width $b1] }
+  }
 }
 
 set input [open $raw]

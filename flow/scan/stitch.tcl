@@ -73,7 +73,15 @@ proc remove_unread {net} {
 set chain_report [open $reports/scan_chains.rpt w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set members [lindex $chains $chain]
-  set previous [port_net scan_in\[$chain\]]
+  # The scan input port drives the chain through a buffer of its own, since the RTL leaves it unread
+  # and the port buffering before placement passed it by.
+  set first [lindex $members 0]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_buffer] scan_in_buffer_$chain]
+  [$buffer findITerm A] connect [port_net scan_in\[$chain\]]
+  set previous [odb::dbNet_create $block scan_in_buffered_$chain]
+  [$buffer findITerm Y] connect $previous
+  $buffer setLocation {*}[$first getLocation]
+  $buffer setPlacementStatus PLACED
   foreach inst $members {
     set scan_input [$inst findITerm SI]
     $scan_input disconnect
