@@ -108,3 +108,43 @@ route and DRC from detailed route.
      - 1,453
      - 3,406
      - ``top_route.rst``
+   * - lane, port strip and flat budgets, whole sign-off
+     - after 5ba300e
+     - sign-off
+     - +45.2
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 9,857
+     - ``lane_port_strip.rst``, ``lane_budgets.rst``
+   * - top, port strip, lane chains first, M7 pairs over the lanes
+     - after 5ba300e
+     - GDS
+     - +64.3
+     - 0
+     - +37.5
+     - 0
+     - 0
+     - 3,458
+     - ``lane_port_strip.rst``, ``top_scan_order.rst``, ``top_grid_m7.rst``
+   * - top and lanes, flat timing on the new budgets
+     - after 5ba300e
+     - extracted, both levels
+     - +39.3
+     - 0
+     - +8.8 (FF)
+     - n/a
+     - n/a
+     - n/a
+     - ``lane_budgets.rst``
+   * - top, sign-off checks that had failed (partial run)
+     - after 5ba300e
+     - sign-off, partial
+     - +64.3
+     - 0
+     - +37.5
+     - 0
+     - 0 (deck not run)
+     - 3,458
+     - ``signoff_closure.rst``

@@ -372,8 +372,8 @@ def check_lane_views(report, settings, library, lane, lane_def, lane_settings):
     report.item("lane_utilization", abs(utilization - target) <= tolerance,
                 f"{utilization:.1f}% of {area:.0f} um2, target {target:.0f} +- {tolerance:.0f}")
     found = trace_chains(lane_def, library, [f"scan_in[{k}]" for k in range(chains)], {})
-    ends = [end for end, _ in found.values()]
-    counts = [flops for _, flops in found.values()]
+    ends = [end for end, _, _ in found.values()]
+    counts = [flops for _, flops, _ in found.values()]
     report.item("lane_chains", all(end == ("PIN", f"scan_out[{k}]") for k, end in enumerate(ends)) and min(counts) > 0,
                 f"{chains} chains from scan_in to scan_out of {counts} flops")
     high = sorted(name for name in lane_def["routed_layers"] if layers[name]["order"] > route_top)
@@ -382,7 +382,8 @@ def check_lane_views(report, settings, library, lane, lane_def, lane_settings):
 
 def trace_chains(design, library, starts, through):
     """Follow each chain from its input port through SI and the flop output to a scan_out port.
-    through maps a block's scan_in pin to the pin that continues the chain; buffers and inverters are passed."""
+    through maps a block's scan_in pin to the pin that continues the chain; buffers and inverters are passed.
+    Each chain gives its end, its flop count and the blocks it passes, each with the flops ahead of it."""
     sinks = defaultdict(list)
     net_of = {}
     for net, connections in design["nets"].items():
@@ -422,6 +423,7 @@ def trace_chains(design, library, starts, through):
         net = net_of.get(("PIN", start))
         flops = 0
         end = None
+        blocks = []
         visited = set()
         while net is not None and net not in visited:
             visited.add(net)
@@ -433,8 +435,10 @@ def trace_chains(design, library, starts, through):
                 break
             if step[1] in ("QN", "Q"):
                 flops += 1
+            else:
+                blocks.append((step[0], step[1], flops))
             net = net_of.get(step)
-        result[start] = (end, flops)
+        result[start] = (end, flops, blocks)
     return result
 
 
@@ -587,14 +591,14 @@ def check_top(report, settings, library, lane, top):
     good = 0
     details = []
     for k in range(chains):
-        end, flops = found[f"scan_in[{k}]"]
-        lane_name = f"u_lane{k // lane_chains}"
-        if end == ("PIN", f"scan_out[{k}]") and flops > 0:
+        end, flops, blocks = found[f"scan_in[{k}]"]
+        lane_pass = (f"u_lane{k // lane_chains}", f"scan_out[{k % lane_chains}]", 0)
+        if end == ("PIN", f"scan_out[{k}]") and blocks == [lane_pass] and flops > 0:
             good += 1
         else:
-            details.append(f"chain {k} ends at {end} after {flops} flops")
+            details.append(f"chain {k} ends at {end} after {flops} flops through {blocks}")
     report.item("top_chains", good == chains,
-                f"{good} of {chains} chains run from scan_in through spine flops and {lane_chains} lane chains each to scan_out"
+                f"{good} of {chains} chains run from scan_in through one lane chain and then spine flops to scan_out"
                 + (f"; {details[:3]}" if details else ""))
 
 

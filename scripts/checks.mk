@@ -9,14 +9,15 @@ CHECK_KIT := $(FLOW_HOME)/platforms/asap7
 CHECK_LANE_DIR ?= $(or $(LANE),$(BUILD)/ops_lane)
 CHECK_TOP_DIR ?= $(or $(TOP),$(BUILD)/ops_top)
 
-# The newest layout stage that exists, so the checks follow the flow as it grows.
+# The newest layout stage that exists, so the checks follow the flow as it grows. A level's
+# hand-off copy in final/ comes after its last stage.
 check_latest = $(or $(lastword $(wildcard $(foreach stage,$(2),$(1)/$(stage)))),$(1)/$(firstword $(2)))
 CHECK_STAGES := 6_scan_stitch 7_detail_place 8_cts 9_route 10_finish
 
-CHECK_LANE_NETLIST ?= $(call check_latest,$(CHECK_LANE_DIR),$(addsuffix .v,$(CHECK_STAGES)))
-CHECK_TOP_NETLIST ?= $(call check_latest,$(CHECK_TOP_DIR),$(addsuffix .v,$(CHECK_STAGES)))
-CHECK_LANE_DEF ?= $(call check_latest,$(CHECK_LANE_DIR),$(addsuffix .def,$(CHECK_STAGES)))
-CHECK_TOP_DEF ?= $(call check_latest,$(CHECK_TOP_DIR),$(addsuffix .def,$(CHECK_STAGES)))
+CHECK_LANE_NETLIST ?= $(call check_latest,$(CHECK_LANE_DIR),$(addsuffix .v,$(CHECK_STAGES) final/ops_lane))
+CHECK_TOP_NETLIST ?= $(call check_latest,$(CHECK_TOP_DIR),$(addsuffix .v,$(CHECK_STAGES) final/ops_top))
+CHECK_LANE_DEF ?= $(call check_latest,$(CHECK_LANE_DIR),$(addsuffix .def,$(CHECK_STAGES) final/ops_lane))
+CHECK_TOP_DEF ?= $(call check_latest,$(CHECK_TOP_DIR),$(addsuffix .def,$(CHECK_STAGES) final/ops_top))
 
 CHECK_LIBS ?= $(or $(LANE_SLOW_LIBS),$(shell echo 'source flow/common/kit.tcl; puts [concat $$cell_libs(SS) $$macro_libs]' | tclsh))
 CHECK_LEFS ?= $(foreach vt,L R SL,$(CHECK_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \

@@ -15,7 +15,28 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 2.04 -pitch 4.32 -offset 1.74
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 4.0 -pitch 8.64 -offset 1.592
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.576 -pitch 10.24 -offset 1.208
+
+# A lane's current enters the top along its M6 straps, and the worst drop was on the M6 run from
+# the lane's middle to the nearest M7 strap. The M7 straps therefore stand in VDD and VSS pairs
+# 0.672 um either side of every lane's vertical centerline, which leaves a 0.8 um gap there for
+# the clock leg to the lane's clock pin. The pitch divides the distance between the lane columns.
+set m7_width 0.544
+set m7_pitch 8.256
+set m7_half_gap 0.672
+set lane_centers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ops_lane"} continue
+  set box [$inst getBBox]
+  lappend lane_centers [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+set lane_centers [lsort -real -unique $lane_centers]
+set columns [expr {([lindex $lane_centers end] - [lindex $lane_centers 0]) / $m7_pitch}]
+if {abs($columns - round($columns)) > 1e-6} { error "lane columns are not a whole number of M7 pitches apart" }
+set core_x [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set m7_offset [expr {fmod([lindex $lane_centers 0] - $m7_half_gap - $m7_width / 2 - $core_x, $m7_pitch)}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {2 * $m7_half_gap - $m7_width}] \
+  -pitch $m7_pitch -offset [format %.3f $m7_offset]
+
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.72 -pitch $mesh_pitch -offset 0.76
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.72 -pitch $mesh_pitch -offset 0.76
 add_pdn_connect -grid core -layers {M1 M2}

@@ -22,13 +22,9 @@ if {$total < $top_chains} { error "only $total scan flops for $top_chains chains
 
 set arc_order {SW SE NE NW}
 
-# Nearest neighbour from the flop closest to the center, so each segment starts near the
-# south channel where scan_in arrives and runs out along the arm.
-proc chain_order {members} {
-  global center_x center_y
+# Nearest neighbour from the lane's scan_out pin, so each segment starts where its lane chain ends.
+proc chain_order {members x y} {
   set ordered {}
-  set x $center_x
-  set y $center_y
   while {[llength $members]} {
     set best 0
     set best_distance inf
@@ -57,8 +53,9 @@ proc output_net {inst} {
 }
 
 # STITCH
-# Chain k runs from scan_in[k] through its spine segment into lane k/4's chain k mod 4,
-# whose scan_out already drives scan_out[k].
+# Chain k runs from scan_in[k] through lane k/4's chain k mod 4 and then its spine segment to
+# scan_out[k]. The lane's scan pins keep their nets from synthesis, and only the net that the lane
+# drives toward scan_out[k] moves to the segment's last flop.
 set report [open $reports/scan_chains.rpt w]
 for {set k 0} {$k < $top_chains} {incr k} {
   set lane_index [expr {$k / $lane_chains}]
@@ -68,20 +65,32 @@ for {set k 0} {$k < $top_chains} {incr k} {
   set arc [lsearch $arc_order $quadrant]
   set first [expr {($arc * $lane_chains + $lane_chain) * $total / $top_chains}]
   set last [expr {($arc * $lane_chains + $lane_chain + 1) * $total / $top_chains - 1}]
-  set segment [chain_order [lrange $flops $first $last]]
 
-  # The net that reaches the lane from scan_in[k], behind the port's buffer, now feeds the segment.
-  set lane_input [$lane findITerm "scan_in\[$lane_chain\]"]
-  set net [$lane_input getNet]
-  if {$net eq "NULL"} { error "u_lane$lane_index scan_in\[$lane_chain\] is not connected" }
-  $lane_input disconnect
+  set lane_output [$lane findITerm "scan_out\[$lane_chain\]"]
+  set port_net [$lane_output getNet]
+  if {$port_net eq "NULL"} { error "u_lane$lane_index scan_out\[$lane_chain\] is not connected" }
+  set pin_box [$lane_output getBBox]
+  set segment [chain_order [lrange $flops $first $last] \
+    [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0}]]
+
+  $lane_output disconnect
+  set net [odb::dbNet_create $block "u_lane${lane_index}_scan_out_$lane_chain"]
+  $lane_output connect $net
   foreach inst $segment {
     [$inst findITerm SI] connect $net
     set net [output_net $inst]
   }
-  $lane_input connect $net
-  puts $report [format "chain %2d  spine flops %4d  then u_lane%d scan_in\[%d\]" \
-    $k [llength $segment] $lane_index $lane_chain]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  foreach bterm [$port_net getBTerms] {
+    $bterm disconnect
+    $bterm connect $net
+  }
+  odb::dbNet_destroy $port_net
+  puts $report [format "chain %2d  u_lane%d scan_out\[%d\] then spine flops %4d" \
+    $k $lane_index $lane_chain [llength $segment]]
 }
 close $report
 
