@@ -273,7 +273,10 @@ slot on its ``ring_in``.
 Lane timing budgets
 -------------------
 
-Every lane port has an input or output delay of 750 ps at most and 50 ps at
-least in ``func``, and of 4,000 ps at most and 50 ps at least in ``shift``,
-counted from the mean clock arrival at the lane's registers. These budgets
-are the same in all four placements.
+Each lane port has one input or output budget for all four placements,
+counted from the mean clock arrival at the lane's registers. The lane was
+first built with 750 ps at most and 50 ps at least at every port. Flat
+timing across both levels then set the budgets by port, which
+``constraints/ops_lane_func.sdc`` and ``constraints/ops_lane_shift.sdc``
+carry and ``runs/lane_budgets.rst`` derives. Shift mode keeps the same
+minimums, because hold does not depend on the period.

@@ -227,15 +227,22 @@ stand upright at the arm's ends, pins facing a 25 to 30 um logic column that
 holds the port, write and read registers.
 
 Lanes route M1 to M6, leaving every third M6 track to the top, which routes
-to M7 and uses those tracks for ring hops and links that cross a lane. The
+to M7 and uses those tracks for ring hops and links that cross a lane. A
+lane also keeps the first 0.6 um of its port edge free of its own M6, and of
+M5 other than its pins, so that the top's router can land a via on every
+lane pin (``runs/lane_port_strip.rst``). The
 grid is on M8 and M9 at the top.
 
 Power grid
 ----------
 
-A lane's grid runs on M1 rails with M5 and M6 straps, and its M6 straps are
-its supply pins. The top carries M8 and M9 straps, with M7 straps over the
-lanes to reach the lanes' M6 pins. The 3% rail budget is split as 1% inside
+A lane's grid runs on M1 rails and M2 follow-pin rails with M5 and M6
+straps, each net's straps 8.64 um apart, and its M6 straps are its supply
+pins. The top carries M8 and M9 straps, with M7 straps over the lanes to
+reach the lanes' M6 pins. The analysis draws a lane's current from the
+middle of its M6 pins, so the top adds a VDD and VSS pair of M7 straps beside
+each lane's centerline (``runs/top_grid_m7.rst``). The bumps are 16 um on a
+25.2 um checkerboard. The 3% rail budget is split as 1% inside
 a lane, fed at its pins, and 2% at the top, fed at bump sites. In the top's
 analysis every lane carries its own total power from the sustained
 workload, SRAMs included, because drops at the two levels add. SRAM power
@@ -247,8 +254,11 @@ Scan and clock gating
 
 Flops are swapped to scan flops after the floorplan and stitched by
 location after the first global placement. A lane has four chains. The top
-has sixteen, each a segment of the spine's own flops followed by one lane
-chain (chain ``k`` runs through lane ``k div 4``, lane chain ``k mod 4``).
+has sixteen. Chain ``k`` enters at ``scan_in[k]``, runs through lane
+``k div 4``, lane chain ``k mod 4``, and then through a segment of the
+spine's own flops to ``scan_out[k]``. The lane chain comes first so that
+every lane pin stays connected as the RTL has it, and the equivalence of the
+top's netlist with its RTL needs no exception for the lanes.
 The two reset synchronizer flops stay out of the chains. Clock gates are
 instantiated in the RTL through ``clock_gate`` for each lane unit that idles
 and for each spine unit. A unit's reset forces its gate open, so registers
