@@ -162,7 +162,7 @@ top-floorplan-check: $(TOP)/7_detail_place.odb $(LANE)/7_detail_place.odb
 	@$(TOP_CHECK) --damage-copy $(TOP)/floorplan_check_damaged.def --expect-failure
 
 # TOP SIGN-OFF
-early-top: $(TOP)/7_detail_place.odb
+early-top: $(TOP)/7_detail_place.odb $(LANE_VIEWS)
 	signoff run signoff/ops_top.toml --early $(TOP)/7_detail_place.def
 
 # The whole sign-off of the finished top, then the project's own checks on it. Every step runs,
