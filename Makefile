@@ -201,3 +201,6 @@ checks-ci: checks
 
 # PICTURES
 include scripts/pictures.mk
+
+# The four-state reset check joins the sign-off scripts.
+signoff: check-xprop
