@@ -148,3 +148,13 @@ route and DRC from detailed route.
      - 0 (deck not run)
      - 3,458
      - ``signoff_closure.rst``
+   * - top, whole sign-off
+     - 137ead9
+     - sign-off
+     - +139.9
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 104,808 die
+     - ``signoff_top.rst``

@@ -13,3 +13,18 @@ ops_lane,setup_slack_ns,0.045246
 ops_lane,synth_cells,19453
 ops_lane,timed_endpoints,19984
 ops_lane,wire_length_um,154530
+ops_top,bench_block_cycles,4189
+ops_top,bench_lane_cycles,18148
+ops_top,cell_area_um2,3458.11
+ops_top,core_area_um2,103413
+ops_top,die_area_um2,104808
+ops_top,excepted_endpoints,8
+ops_top,exceptions,6
+ops_top,hold_slack_ns,0.0118
+ops_top,max_delays_ns,0.65
+ops_top,period_ns,1.25
+ops_top,power_mw,169.919
+ops_top,setup_slack_ns,0.139912
+ops_top,synth_cells,14822
+ops_top,timed_endpoints,21556
+ops_top,wire_length_um,297854
