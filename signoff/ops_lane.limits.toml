@@ -1,7 +1,7 @@
 # Chingola-OPS lane partition: limits from the specification
 kind = "block"
 kit = "asap7"
-cells = 52000                  # twice the planned 26,000 cells of one lane
+cells = 40000                  # twice the lane's corrected estimate of 20,000 cells (19,453 at the first synthesis at W = 32)
 
 [limits]
 ir_drop_pct = 1.0              # the lane's share of the 3% rail budget; the top holds the other 2%
@@ -29,3 +29,8 @@ uncertainty_ns = [0.010, 0.035]
 [[goal]]
 figure = "bench_max_lane_cycles"   # FIGURE lane_cycles: the longest time one lane spends on one 4 KB block
 max = 20000
+
+[[goal]]
+figure = "die_area_um2"            # the lane outline frozen at RTL freeze, 146.88 x 120.96 um at 53% utilization
+min = 17700
+max = 17800

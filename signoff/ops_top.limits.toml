@@ -54,3 +54,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_block_cycles"  # FIGURE block_cycles: mean cycles between blocks at egress in the sustained workload
 max = 5000
+
+[[goal]]
+figure = "die_area_um2"            # the die frozen at RTL freeze, 311.04 x 336.96 um around four lane outlines
+min = 104500
+max = 105100
