@@ -73,7 +73,10 @@ def main():
     output = db.Layout()
     output.dbu = layout.dbu
     output.create_cell(args.top).copy_tree(top)
-    output.write(args.out)
+    # Without timestamps the same layout always merges to the same bytes.
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    output.write(args.out, save)
     print(f"{args.out}: {len(list(output.each_cell()))} cells")
 
 

@@ -37,5 +37,8 @@ for info in list(layout.layer_infos()):
     metal = layout.layer(info.layer, 0)
     top.shapes(metal).insert(top.shapes(layout.layer(info)))
 
-layout.write(out)
+# Without timestamps the same database always streams to the same bytes.
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out, save)
 print(f"stream: {out} with {sum(1 for _ in top.each_child_cell())} cells")
