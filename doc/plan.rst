@@ -267,10 +267,22 @@ behind a gate see the reset.
 Cell budget
 -----------
 
-===============  ==============  ================
-Level            Planned cells   Sign-off ceiling
-===============  ==============  ================
-lane             26,000          52,000
-top logic        14,000          28,000
-whole design     118,000
-===============  ==============  ================
+The plan's counts were estimates made before any RTL existed. The first
+synthesis (``runs/first_synthesis.rst``) gave about 19,500 cells a lane, a
+quarter under the estimate, because the forward pass prices a settled node's
+matches in the cycles after it settles, so the relaxation width sets only the
+width of one price stage. We set ``W`` to 32, the widest legal value, and
+added no logic to reach a size. The corrected figures stand beside the
+original ones below.
+
+===============  ==============  ==================  ================
+Level            Planned cells   Corrected estimate  Sign-off ceiling
+===============  ==============  ==================  ================
+lane             26,000          about 19,500        40,000
+top logic        14,000          about 14,800        28,000
+whole design     118,000         about 92,600
+===============  ==============  ==================  ================
+
+The lane's ceiling is twice its corrected estimate, the top's twice its
+planned count. The whole design counts four lanes and the spine as built
+(92,616 cells in the top's sign-off run, ``runs/signoff_top.rst``).
