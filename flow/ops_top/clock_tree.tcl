@@ -2,11 +2,7 @@ source flow/ops_top/setup.tcl
 
 set db [ord::get_db]
 
-proc center_of {box} {
-  list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
+# CLOCK CELLS
 proc clock_master {size} {
   global db clock_threshold
   set master [$db findMaster ${size}_ASAP7_75t_$clock_threshold]
@@ -14,27 +10,33 @@ proc clock_master {size} {
   return $master
 }
 
+proc clock_cell {name size x y input output} {
+  global block
+  set inst [odb::dbInst_create $block [clock_master $size] $name]
+  set master [$inst getMaster]
+  $inst setLocation [ord::microns_to_dbu [expr {$x - [ord::dbu_to_microns [$master getWidth]] / 2}]] \
+    [ord::microns_to_dbu [expr {$y - [ord::dbu_to_microns [$master getHeight]] / 2}]]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
+# Nets take a name of their own, since Verilog allows no cell and wire of one name.
+proc clock_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
 proc sta_pin {iterm} { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
 
-# Worst late slew over the loads of a net, in ps.
-proc load_slew {net} {
-  set worst 0.0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}] }
-  }
-  return $worst
+proc center_of {box} {
+  list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Early and late arrival of the rising clock at a pin, in ps, at one corner.
-proc clock_arrival {pin corner} {
-  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no clock arrival at [get_full_name $pin]"
-  }
-  list $early $late
-}
-
-# GEOMETRY
+# CLOCK PIN AND ROOT
 # The root sits where the lanes' clock pins are centered, which is the crossing of the spine's
 # two arms. The legs leave the bar straight below and above each pair of lane pins.
 set clock_port [$block findBTerm clk]
@@ -52,6 +54,19 @@ set root_x [expr {[tcl::mathop::+ {*}[lmap pin $lane_pins { lindex $pin 2 }]] / 
 set root_y [expr {[tcl::mathop::+ {*}[lmap pin $lane_pins { lindex $pin 3 }]] / 4.0}]
 puts [format "clock pin at %.3f %.3f, H root at %.3f %.3f" $port_x $port_y $root_x $root_y]
 
+# TRUNK
+# The port buffer sits at the pin and drives the trunk up the channel, and the root buffer at
+# the crossing drives the bar. Every sink of the port is taken off it first.
+set sinks {}
+foreach iterm [$port_net getITerms] { if {[$iterm isInputSignal]} { lappend sinks $iterm } }
+foreach iterm $sinks { $iterm disconnect }
+
+set trunk_net [clock_net clock_trunk]
+set h_net [clock_net clock_h]
+set port_buffer [clock_cell clock_port_buffer BUFx12f $port_x [expr {$port_y + 3.0}] $port_net $trunk_net]
+set root_buffer [clock_cell clock_root BUFx16f $root_x $root_y $trunk_net $h_net]
+
+# BAR AND TAPS
 # Macro outlines with their halos and 2 um more, which no clock buffer may enter.
 set clearance [ord::microns_to_dbu [expr {$macro_halo + 2.0}]]
 set keepouts {}
@@ -80,38 +95,6 @@ proc clear_of_macros {x} {
   return $x
 }
 
-# H-TREE CELLS
-# The port buffer sits at the pin and drives the trunk, and the root drives the bar. The taps
-# take the bar where a pair of legs leaves it, as near as the staging SRAMs under the legs allow.
-proc clock_cell {name size x y input output} {
-  global block
-  set inst [odb::dbInst_create $block [clock_master $size] $name]
-  set master [$inst getMaster]
-  $inst setLocation [ord::microns_to_dbu [expr {$x - [ord::dbu_to_microns [$master getWidth]] / 2}]] \
-    [ord::microns_to_dbu [expr {$y - [ord::dbu_to_microns [$master getHeight]] / 2}]]
-  $inst setPlacementStatus PLACED
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $output
-  return $inst
-}
-
-# Nets take a name of their own, since Verilog allows no cell and wire of one name.
-proc clock_net {name} {
-  set net [odb::dbNet_create $::block $name]
-  $net setSigType CLOCK
-  return $net
-}
-
-set sinks {}
-foreach iterm [$port_net getITerms] { if {[$iterm isInputSignal]} { lappend sinks $iterm } }
-foreach iterm $sinks { $iterm disconnect }
-
-set trunk_net [clock_net clock_trunk]
-set h_net [clock_net clock_h]
-set port_buffer [clock_cell clock_port_buffer BUFx12f $port_x [expr {$port_y + 3.0}] $port_net $trunk_net]
-set root_buffer [clock_cell clock_root BUFx16f $root_x $root_y $trunk_net $h_net]
-
-# TAPS
 # Where each pair of legs leaves the bar there are three taps side by side: the leg buffer, which
 # drives the two legs and their lanes, and one tap for each of the two spine quarters beside it.
 set row [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]]
@@ -144,6 +127,7 @@ foreach x [lsort -real -unique [lmap pin $lane_pins { format %.3f [lindex $pin 2
   }
 }
 
+# SPINE SINKS
 # Each spine clock gate hangs on the tap of its quarter, and every other sink of the port on the
 # quarter's free buffer. Each gate's net and each free net is a branch with a tree of its own.
 set counts {}
@@ -203,6 +187,15 @@ foreach {iterm net} $lane_sinks { $iterm connect $net }
 legalize_clock_cells
 
 # SIZING
+# Worst late slew over the loads of a net, in ps.
+proc load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { set worst [expr {max($worst, [get_property [sta_pin $iterm] slew_max])}] }
+  }
+  return $worst
+}
+
 # Each H-tree buffer takes the smallest size whose loads see no slew over the target at SS,
 # from the taps up. The estimates price the trunk and the H by their routing layers.
 proc size_by_slew {inst} {
@@ -225,9 +218,20 @@ size_by_slew $port_buffer
 
 # PADDING
 # Every register at both levels is to see the clock at the same time, so that both levels share
-# one mean. A lane's view gives its own insertion as its longest and shortest clock tree paths,
-# whose midpoint stands for the lane's mean. Each branch gets buffers at its head while they bring
-# its registers' mean latency from the bar nearer to that of the latest branch.
+# one mean. Each branch gets buffers at its head while they bring its registers' mean latency
+# from the bar nearer to that of the latest branch.
+
+# Early and late arrival of the rising clock at a pin, in ps, at one corner.
+proc clock_arrival {pin corner} {
+  with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  list $early $late
+}
+
+# A lane's view gives its own insertion as its longest and shortest clock tree paths, whose
+# midpoint stands for the lane's mean.
 proc lane_insertion {slew} {
   global lane_views lane_insertion_default
   set file [open $lane_views/ops_lane_SS.lib]
