@@ -1,5 +1,5 @@
 #!/bin/bash
-# Usage: tb/run.sh [verilator|simulator|both] [pattern]
+# Usage: tb/run.sh [verilator|simulator|both] [pattern] [out folder, build/bench by default]
 # Builds the top-level testbench and the lane's own testbench, and runs every run of designs/ops_top.json
 # and of the lane bench in signoff/ops_lane.toml whose plusargs match the pattern.
 set -euo pipefail
@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 
 which_tools=${1:-both}
 pattern=${2:-}
-out=build/bench
+out=${3:-build/bench}
 mkdir -p "$out/logs"
 
 # FILES AND RUNS

@@ -299,8 +299,11 @@ def window_wait_block(seed):
     match at offset 5 follow. Window 6 is mostly zeros, which the finder
     skips 32 positions at a time, so the pass reaches window 7 first and
     waits there with the sufficient match at its first position priced to the
-    farthest node. Later in window 7, position 3799 finds 30 bytes and 3800
-    finds 31, at other offsets, and the parse takes the 31-byte match.
+    farthest node. A second sufficient match follows at 3625, dearer than the
+    first, and it must still be priced to the farthest node although the one
+    priced there during the wait was cheaper. Later in window 7, position 3799
+    finds 30 bytes and 3800 finds 31, at other offsets, and the parse takes
+    the 31-byte match.
     """
     rng = random.Random(seed)
     block = bytearray(random_block(rng))
@@ -314,6 +317,10 @@ def window_wait_block(seed):
     block[6 * 512:3536] = bytes(3536 - 6 * 512)
     block[7 * 512:7 * 512 + 40] = block[3536:3576]
 
+    # second sufficient match in window 7, before the pool runs out
+    block[3625:3657] = block[2000:2032]
+    block[3657] = block[2032] ^ 0x55
+
     # 30 bytes at pair - 1, 31 bytes at pair
     pair = 3800
     first_copy, second_copy = 3660, 3720
@@ -323,6 +330,30 @@ def window_wait_block(seed):
     block[second_copy + 31] = block[pair + 31] ^ 0x55
     block[second_copy - 1] = block[pair - 1] ^ 0x55
     return bytes(block)
+
+
+def near_candidate_block(seed=1, size=BLOCK_SIZE):
+    """Units of 32 bytes, each repeated later behind a 40-byte copy and a decoy of its first 4 bytes.
+
+    The copy is a sufficient match, so the finder skips ahead and waits for the
+    hash. The decoy then gives a near first candidate that matches only a few
+    bytes, and the long match lies on the chain behind it, so the result
+    depends on chain entries written moments before they are read. Whether a
+    chain write that comes late changes the output depends on the timing of
+    the finder and the hash, and seed 1 gives a block where it does.
+    """
+    rng = random.Random(seed)
+    units = [random_block(rng, 32) for _ in range(24)]
+    output = bytearray(b"".join(units))
+    index = 0
+    while len(output) < size:
+        start = rng.randrange(0, len(output) - 40)
+        output += output[start:start + 40]
+        unit = units[index % len(units)]
+        output += unit[:4] + random_block(rng, rng.randrange(1, 4)) + unit
+        output += random_block(rng, rng.randrange(0, 8))
+        index += 1
+    return bytes(output[:size])
 
 
 def config_packet_stream(rng):
@@ -365,6 +396,7 @@ def build_lane_cases():
 
     rng = random.Random(1212)
     cases["lane_stream"] = [
+        (4, 32, near_candidate_block()),
         (4, 32, text_block(rng)),
         (0, 63, long_run_block(rng)),
         (2, 16, near_miss_block(rng, 16)),
