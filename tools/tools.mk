@@ -1,4 +1,6 @@
-THREADS ?= 4
+# Results repeat exactly only at one thread count, which every stage's stamp also holds, so the
+# count is fixed here and a command line cannot change it.
+override THREADS := 4
 
 # SYNTHESIS
 # Settings reach tools/synth.tcl through the environment.
