@@ -32,9 +32,9 @@ set outside [at_mean_arrival clk]
 
 # Fill link
 set_input_delay {*}$outside -max 750 [get_ports fill_valid]
-set_input_delay {*}$outside -min 50 [get_ports fill_valid]
+set_input_delay {*}$outside -min 30 [get_ports fill_valid]
 set_input_delay {*}$outside -max 750 [get_ports {fill_data[*]}]
-set_input_delay {*}$outside -min 30 [get_ports {fill_data[*]}]
+set_input_delay {*}$outside -min 10 [get_ports {fill_data[*]}]
 set_output_delay {*}$outside -max 190 [get_ports fill_credit]
 set_output_delay {*}$outside -min -20 [get_ports fill_credit]
 
@@ -47,8 +47,8 @@ set_output_delay {*}$outside -min -60 [get_ports {seq_data[*]}]
 set_output_delay {*}$outside -max 120 [get_ports {seq_bytes[*]}]
 set_output_delay {*}$outside -min -50 [get_ports {seq_bytes[*]}]
 set_output_delay {*}$outside -max 750 [get_ports seq_last]
-set_output_delay {*}$outside -min -50 [get_ports seq_last]
-set_input_delay {*}$outside -max 270 [get_ports seq_credit]
+set_output_delay {*}$outside -min -70 [get_ports seq_last]
+set_input_delay {*}$outside -max 310 [get_ports seq_credit]
 set_input_delay {*}$outside -min 30 [get_ports seq_credit]
 
 # Ring
@@ -62,10 +62,11 @@ set_input_delay {*}$outside -max 750 [get_ports rst_n]
 set_input_delay {*}$outside -min 30 [get_ports rst_n]
 
 # Scan
-# A lane's scan_in comes straight from the top's scan_in port, whose own input delay is 600 ps.
-set_input_delay {*}$outside -max 750 [get_ports scan_en]
-set_input_delay {*}$outside -min 50 [get_ports scan_en]
-set_input_delay {*}$outside -max 910 [get_ports {scan_in[*]}]
+# A lane's scan_in and scan_en come from the top's own scan ports, whose input delay is 600 ps,
+# through the spine.
+set_input_delay {*}$outside -max 940 [get_ports scan_en]
+set_input_delay {*}$outside -min 30 [get_ports scan_en]
+set_input_delay {*}$outside -max 1000 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 50 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 750 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min -50 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min -70 [get_ports {scan_out[*]}]

@@ -72,6 +72,31 @@ close $file
 set period [get_property [get_clocks clk] period]
 set setup_uncertainty 35.0
 set hold_uncertainty 10.0
+
+proc port_figures {lane name mean} {
+  global period setup_uncertainty hold_uncertainty
+  set direction [get_property [get_pins $lane/$name] direction]
+  set worst -inf
+  set least inf
+  foreach leaf [lane_port_leaves $lane $name] {
+    if {$direction eq "input" && [get_property $leaf direction] eq "input"} {
+      set late [get_property $leaf arrival_max]
+      set early [get_property $leaf arrival_min]
+      if {$late eq "" || $early eq ""} continue
+      set worst [expr {max($worst, $late - $mean)}]
+      set least [expr {min($least, $early - $mean)}]
+    } elseif {$direction eq "output" && [get_property $leaf direction] eq "output"} {
+      set late [get_property $leaf required_max]
+      set early [get_property $leaf required_min]
+      if {$late eq "" || $early eq ""} continue
+      set worst [expr {max($worst, $period + $mean - $setup_uncertainty - $late)}]
+      set least [expr {min($least, $mean + $hold_uncertainty - $early)}]
+    }
+  }
+  if {$worst == -Inf || $least == Inf || abs($worst) > 1e6 || abs($least) > 1e6} { return {} }
+  format "%s\t%s\t%s\t%.1f\t%.1f" $lane $name $direction $worst $least
+}
+
 set table [open $reports/flat_ports_$tag.tsv w]
 puts $table "lane\tport\tdirection\tmax\tmin"
 foreach lane $lanes {
@@ -84,31 +109,21 @@ foreach lane $lanes {
     set total [expr {$total + ($early + $late) / 2}]
     incr count
   }
-  set mean [expr {$total / $count}]
+  set lane_mean($lane) [expr {$total / $count}]
   foreach port [get_pins $lane/*] {
     set name [string range [get_full_name $port] [string length $lane/] end]
-    if {$name eq "clk"} continue
-    set direction [get_property $port direction]
-    set worst -inf
-    set least inf
-    foreach leaf [lane_port_leaves $lane $name] {
-      if {$direction eq "input" && [get_property $leaf direction] eq "input"} {
-        set late [get_property $leaf arrival_max]
-        set early [get_property $leaf arrival_min]
-        if {$late eq "" || $early eq ""} continue
-        set worst [expr {max($worst, $late - $mean)}]
-        set least [expr {min($least, $early - $mean)}]
-      } elseif {$direction eq "output" && [get_property $leaf direction] eq "output"} {
-        set late [get_property $leaf required_max]
-        set early [get_property $leaf required_min]
-        if {$late eq "" || $early eq ""} continue
-        set worst [expr {max($worst, $period + $mean - $setup_uncertainty - $late)}]
-        set least [expr {min($least, $mean + $hold_uncertainty - $early)}]
-      }
-    }
-    if {$worst == -Inf || $least == Inf || abs($worst) > 1e6 || abs($least) > 1e6} continue
-    puts $table [format "%s\t%s\t%s\t%.1f\t%.1f" $lane $name $direction $worst $least]
+    if {$name eq "clk" || $name eq "scan_en"} continue
+    set row [port_figures $lane $name $lane_mean($lane)]
+    if {$row ne ""} { puts $table $row }
   }
+}
+
+# Both modes hold the shift enable by case analysis, so it has no arrival there. It is read
+# with the case analysis taken off, last, so that no other figure sees the change.
+unset_case_analysis [get_ports scan_en]
+foreach lane $lanes {
+  set row [port_figures $lane scan_en $lane_mean($lane)]
+  if {$row ne ""} { puts $table $row }
 }
 close $table
 

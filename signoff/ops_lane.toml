@@ -17,12 +17,12 @@ sdc = ["constraints/ops_lane_shift.sdc"]
 
 # PORT BUDGETS
 # One set for all four placements, counted from the mean clock arrival at the lane's registers,
-# from flat timing with 10 ps to spare. The entry for every port holds the loosest of the set, and
+# from flat timing with at least 10 ps to spare. The entry for every port holds the loosest of the set, and
 # each port's own entry tightens it.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.05, 0.27]
+input_ns = [0.05, 0.31]
 output_ns = [-0.01, 0.12]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
@@ -30,12 +30,12 @@ load_ff = 5.0
 [[timing.port]]
 name = "fill_valid"
 modes = ["func"]
-input_ns = [0.05, 0.75]
+input_ns = [0.03, 0.75]
 
 [[timing.port]]
 name = "fill_data*"
 modes = ["func"]
-input_ns = [0.03, 0.75]
+input_ns = [0.01, 0.75]
 
 [[timing.port]]
 name = "fill_credit"
@@ -60,12 +60,12 @@ output_ns = [-0.05, 0.12]
 [[timing.port]]
 name = "seq_last"
 modes = ["func"]
-output_ns = [-0.05, 0.75]
+output_ns = [-0.07, 0.75]
 
 [[timing.port]]
 name = "seq_credit"
 modes = ["func"]
-input_ns = [0.03, 0.27]
+input_ns = [0.03, 0.31]
 
 [[timing.port]]
 name = "ring_in*"
@@ -82,20 +82,22 @@ name = "rst_n"
 modes = ["func"]
 input_ns = [0.03, 0.75]
 
+# The scan inputs come from the top's own scan ports through the spine, so they carry the top's
+# input delay and the spine's wires and buffers.
 [[timing.port]]
 name = "scan_en"
 modes = ["func"]
-input_ns = [0.05, 0.75]
+input_ns = [0.03, 0.94]
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.05, 0.91]
+input_ns = [0.05, 1.0]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [-0.05, 0.75]
+output_ns = [-0.07, 0.75]
 
 [[timing.port]]
 name = "*"
@@ -108,12 +110,12 @@ load_ff = 5.0
 [[timing.port]]
 name = "fill_valid"
 modes = ["shift"]
-input_ns = [0.05, 4.0]
+input_ns = [0.03, 4.0]
 
 [[timing.port]]
 name = "fill_data*"
 modes = ["shift"]
-input_ns = [0.03, 4.0]
+input_ns = [0.01, 4.0]
 
 [[timing.port]]
 name = "fill_credit"
@@ -138,7 +140,7 @@ output_ns = [-0.05, 4.0]
 [[timing.port]]
 name = "seq_last"
 modes = ["shift"]
-output_ns = [-0.05, 4.0]
+output_ns = [-0.07, 4.0]
 
 [[timing.port]]
 name = "seq_credit"
@@ -163,17 +165,17 @@ input_ns = [0.03, 4.0]
 [[timing.port]]
 name = "scan_en"
 modes = ["shift"]
-input_ns = [0.05, 4.0]
+input_ns = [0.03, 4.5]
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [0.05, 4.0]
+input_ns = [0.05, 4.5]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_ns = [-0.05, 4.0]
+output_ns = [-0.07, 4.0]
 
 # MEMORIES
 # The kit's models OR each write into the old word, so the project's own models stand in RTL and netlist runs.

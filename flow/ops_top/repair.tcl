@@ -8,6 +8,17 @@ report_corner_slack $reports/repair_slack_before.rpt
 repair_design
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5
+
+# Flat timing counts the port budgets from the mean clock arrival over the registers of both
+# levels, which at FF lies up to 10 ps before the spine's own. The inputs are repaired once more
+# for an input that arrives 15 ps earlier than the constraints allow, and the constraints are
+# then read again.
+set early_inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
+set_input_delay {*}[at_mean_arrival clk] -min -15 $early_inputs
+repair_timing -hold -hold_margin 5
+read_sdc $sdc_file
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
 detailed_placement
 check_placement
 

@@ -74,7 +74,8 @@ set chain_report [open $reports/scan_chains.rpt w]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set members [lindex $chains $chain]
   # The scan input port drives the chain through a buffer of its own, since the RTL leaves it unread
-  # and the port buffering before placement passed it by.
+  # and the port buffering before placement passed it by. Timing repair would take the buffer out
+  # again where the path has slack, which leaves the port on a flop's pin, so it is kept.
   set first [lindex $members 0]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_buffer] scan_in_buffer_$chain]
   [$buffer findITerm A] connect [port_net scan_in\[$chain\]]
@@ -82,6 +83,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   [$buffer findITerm Y] connect $previous
   $buffer setLocation {*}[$first getLocation]
   $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
   foreach inst $members {
     set scan_input [$inst findITerm SI]
     $scan_input disconnect
@@ -105,6 +107,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   [$buffer findITerm Y] connect $port_net
   $buffer setLocation {*}[$last getLocation]
   $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
 
   if {[string match $synchronizer_pattern [$last getName]]} { error "chain $chain ends on synchronizer flop [$last getName]" }
   puts $chain_report "chain $chain: [llength $members] flops, scan_in\[$chain\] to scan_out\[$chain\], inverting at every flop"
