@@ -1,0 +1,383 @@
+Integration notes
+=================
+
+``ops_top`` is one Chingola-OPS engine as a hard macro: the spine with its
+four staging SRAMs and the four hardened lanes (``ops_lane``) in a 2x2
+array. The chip places it eight times. It has one clock (``clk``, 800 MHz),
+one reset (``rst_n``), the 256-bit ingress stream on the west edge, the
+256-bit egress stream on the east edge, and clock, reset and 16 scan chains
+on the south edge. The ports and their behaviour are specified in
+``interface.rst``.
+
+Unless a row says otherwise, layout figures are from the top layout that
+the whole sign-off run judged (``runs/signoff_top.rst``, commit 137ead9),
+whose DEF is the hand-off ``build/ops_top/final/ops_top.def``.
+
+Outline and origin
+------------------
+
+The die is 311.04 x 336.96 um (104,808 um2), 36 x 39 steps of 8.64 um,
+which is the least common multiple of the site, the row height and the M1
+to M9 pitches. The origin is the die's lower left corner, at (0, 0) in the
+DEF, and every figure below is in that frame. Rows and cells start 1.08 um
+inside each edge. Every track from M4 up starts on the die edge, at a pitch
+of 0.048 um on M4 and M5, 0.048 um (x) and 0.064 um (y) on M6, 0.064 um on
+M7 and 0.08 um on M8 and M9. A placement whose origin lies on a multiple of
+0.96 um from the chip's track origin therefore keeps every pin and strap on
+the chip's tracks.
+
+=======================  ============  ===============================  ==============================
+Instance                 Orientation   Lower left, um                   Upper right, um
+=======================  ============  ===============================  ==============================
+``u_lane0`` (NW)         R0 (N)        (3.648, 213.504)                 (150.528, 334.464)
+``u_lane1`` (NE)         MY (FN)       (160.512, 213.504)               (307.392, 334.464)
+``u_lane2`` (SW)         MX (FS)       (3.648, 2.496)                   (150.528, 123.456)
+``u_lane3`` (SE)         R180 (S)      (160.512, 2.496)                 (307.392, 123.456)
+``u_ingress_ram0``       MY (FN)       (3.618, 126.468)                 (36.868, 210.468)
+``u_ingress_ram1``       R0 (N)        (63.882, 126.468)                (97.132, 210.468)
+``u_egress_ram0``        MY (FN)       (213.894, 126.468)               (247.144, 210.468)
+``u_egress_ram1``        R0 (N)        (274.158, 126.468)               (307.408, 210.468)
+=======================  ============  ===============================  ==============================
+
+The spine's east-west arm lies between y = 123.456 and 213.504 um, and the
+north-south channel between the lane columns is 9.98 um wide (x = 150.528
+to 160.512 um).
+
+Pins
+----
+
+Every signal pin is on the die edge, on M4 for the west and east edges and
+on M5 for the south edge. The north edge has no pins. The pins were placed
+by the pin placer within the spine's arm (west and east) and within the
+channel (south), so no wire from a pin crosses a lane. Only ``clk`` is
+placed by hand, on the M5 track at the die's vertical centerline. The data
+buses are therefore not in bit order, and their bits are listed one by one.
+
+The table below is generated from the final top DEF by
+``scripts/pin_table.py`` (``make pin-table``). ``make pin-table-check``
+fails when the committed table differs from a fresh one, and
+``make pin-table-check-bad`` shows that it does, on a DEF copy with ``clk``
+moved by one track. The script also fails on a DEF without pins and on a
+pin that touches no edge.
+
+.. include:: integration_pins.rst
+
+Supplies and power grid
+-----------------------
+
+The supply pins are the top's M9 straps, 36 of ``VDD`` and 36 of ``VSS``,
+1.6 um wide and 8.64 um apart for each net, running the full height of the
+die (pin table above). The chip connects its bumps or its own grid to them.
+There is one supply pair and one voltage domain.
+
+=====  ==============  ============================  ======================================
+Level  Layer           Straps                        Use
+=====  ==============  ============================  ======================================
+lane   M1, M2          0.018 um follow-pin rails     rows
+lane   M5              0.12 um, 8.64 um per net      across rows and lane SRAMs (M4 rails)
+lane   M6              0.288 um, 8.64 um per net     lane supply pins, reached from top M7
+top    M1, M2          0.018 um follow-pin rails     spine rows
+top    M5              0.12 um, 4.32 um per net      spine cells, staging SRAM M4 rails
+top    M6              0.288 um, 8.64 um per net     spine
+top    M7              0.544 um, 8.256 um per net    whole die, lanes included
+top    M8              1.6 um, 8.64 um per net       mesh
+top    M9              1.6 um, 8.64 um per net       mesh and supply pins
+=====  ==============  ============================  ======================================
+
+The grids are built by ``flow/ops_lane/pdn.tcl`` and ``flow/ops_top/pdn.tcl``.
+The M7 straps stand in VDD and VSS pairs 0.672 um either side of each lane's
+vertical centerline, because a lane's current enters along its M6 straps
+and the worst drop was on the M6 run to the nearest M7 strap
+(``runs/top_grid_m7.rst``).
+
+The IR figures assume supply bumps of 16 um on a 25.2 um checkerboard,
+centered on the die: 12 columns by 13 rows of sites, the first at (16.92,
+17.28) um, as the grid stage writes them. Counting columns and rows from 0
+there, a site whose column and row numbers add up to an even number is
+``VDD`` and every other site is ``VSS``, 78 of each. Same-net bumps are
+therefore 35.6 um apart on the diagonal. The sign-off takes each bump as the part of
+the M9 straps of its net under it, at nine points 1.6 um apart along each
+strap (1,350 points for ``VDD`` and 1,341 for ``VSS``, listed in
+``signoff/ops_top.toml``). A chip bump map that differs from these sites
+voids the figures below.
+
+========================  ===========  ==========================  ==================================
+Static IR drop            Share        Drop                        Run
+========================  ===========  ==========================  ==================================
+top                       2 %          VDD 1.25 %, VSS 1.40 %      ``runs/signoff_top.rst``
+lane                      1 %          0.43 % at the worst rail    lane sign-off, ``runs/signoff_closure.rst``
+both levels, worst rail   3 %          1.83 %                      ``runs/top_grid_m7.rst``
+========================  ===========  ==========================  ==================================
+
+The worst points lie at the lane centers (8.77 mV at ``u_lane3``, 233.952,
+60.32 um, and 9.79 mV at ``u_lane2``, 77.088, 64.608 um). The top's
+sign-off gives 169.9 mW for the engine, in which each lane counts with the
+34.55 mW of its own run on the sustained workload (``runs/signoff.csv``).
+Both are estimates, because the SRAM power is.
+
+Routing layers
+--------------
+
+The block uses every layer from M1 to M9 inside its outline.
+
+=====  ==============================================  ============================================================
+Layer  Lanes                                           Top
+=====  ==============================================  ============================================================
+M1     cells, rails                                    spine cells, rails
+M2     signals, follow-pin rails                       signals, follow-pin rails
+M3     signals                                         signals
+M4     signals, SRAM pins and rails                    signals, staging SRAM pins and rails, west and east pins
+M5     signals, straps, lane pins at the port edge     signals, spine straps, south pins
+M6     signals on two of every three tracks, straps    every third track over the lanes, the H-tree bar, spine straps
+M7     not used                                        signals, the clock trunk and legs, straps over the whole die
+M8     not used                                        grid only
+M9     not used                                        grid only, supply pins
+=====  ==============================================  ============================================================
+
+The reserved M6 tracks are those at y = 0.192 n um in lane coordinates.
+The top uses them for ring hops and for lane links that cross a lane,
+since the spine has no room for them. A lane also keeps the
+first 0.6 um of its port edge free of its own M6, and of M5 other than its
+pins, so that the top's router can land a via on every lane pin
+(``runs/lane_port_strip.rst``). The final top DEF has no signal wire on M8
+or M9.
+
+The block leaves no layer free for chip signals over it. The top's
+abstract (``flow/ops_top/views.tcl``) closes every routing layer up to M9
+over the whole die, except a window of one track pitch around each pin on
+its own layer. M8 and M9 carry nothing but the grid over the macro, and the
+abstract closes them as well, so chip wires must go around the macro.
+
+Clock
+-----
+
+``clk`` is an M5 pin of 0.024 x 0.24 um at x = 155.52 um on the south edge,
+the die's vertical centerline. A port buffer drives a trunk north on M7 up
+the channel to the H-tree root at (155.52, 168.48) um, the center of the
+four lane clock pins. The bar runs east and west on M6, and legs on M7
+reach the lane clock pins at x = 77.088 and 233.952 um. Four more taps on
+the bar feed the spine's local trees, padded to the lanes' arrival. The
+trunk, bar and legs have double spacing. The constraints time ``clk`` with a
+``BUFx4_ASAP7_75t_R`` driver at the pin, like every other input. There is no
+generated clock, and scan shift uses the same pin at 100 MHz.
+
+The figures below are from the flat clock report on both netlists with
+extracted parasitics (``make top-clock-report``, ``runs/top_clock_tree.rst``,
+commit 956d746), taken on the layout before the final one. The FF
+insertion, the earliest flop and the means midway between early and late
+come from the same run's ``clock_report.rpt`` and ``clock_insertion.tsv``.
+That report has not been recorded on the final layout.
+
+=========================================  ==========  ==========  ==========
+Clock figure, ps                           SS          FF          Target
+=========================================  ==========  ==========  ==========
+insertion, pin to the latest flop          374.0       236.9       595
+earliest flop, early arrival               273.5       178.2
+mean late arrival, spine flops             352.4       216.3
+mean late arrival, lane flops              326.7       212.4
+mean midway arrival, all 23,075 flops      307.6       198.6
+mean midway arrival, spine flops           327.1       201.8
+global skew                                54.2        30.0        100
+tap spread on the bar                      0.7         0.8         15
+=========================================  ==========  ==========  ==========
+
+The port budgets count from the mean arrival at the spine's registers,
+about 327 ps (SS) and 202 ps (FF) after the ``clk`` pin. For the chip's
+clock tree, a chip register that talks to the engine's ports is balanced
+against the engine when its clock arrives that much after the clock at the
+engine's ``clk`` pin.
+
+The top's Liberty views (``make views``), one for each corner, are timing
+models of the routed top with its clock propagated, in the way the lane's
+views are made. They carry the insertion as two arcs on ``clk``, the
+shortest and the longest clock path from the pin to a register
+(``min_clock_tree_path`` and ``max_clock_tree_path``), each tabulated against
+the slew at the pin. Their setup, hold and clock-to-output arcs count from
+the ``clk`` pin, so the insertion is already inside them. The views leave
+the input drivers out, so the chip's own cells drive the pins. No run record
+gives the views' figures yet.
+
+Port budgets
+------------
+
+The engine's constraints give the outside a fixed share of each ingress
+and egress path (``constraints/ops_top_func.sdc``).
+
+===========================================================  =====  ========  ========  ==============
+Ports                                                        Dir    Max, ps   Min, ps   Shift max, ps
+===========================================================  =====  ========  ========  ==============
+``in_valid``, ``in_type``, ``in_data``                       in     600       0         4,000
+``in_ready``                                                 out    550       0         4,000
+``out_valid``, ``out_data``, ``out_last``, ``out_bytes``     out    550       0         4,000
+``out_ready``                                                in     600       0         4,000
+``scan_en``, ``scan_in``                                     in     600       0         4,000
+``scan_out``                                                 out    550       0         4,000
+===========================================================  =====  ========  ========  ==============
+
+``rst_n`` has no budget (see Reset).
+
+Each budget is counted from the mean clock arrival at the top's own
+registers, midway between early and late, so the engine's insertion delay
+cancels. An input may therefore arrive up to 600 ps after that mean edge
+and must not change before it, and an output leaves the outside 550 ps
+before the next edge and holds until the mean edge. Every input is timed
+with a ``BUFx4_ASAP7_75t_R`` driver and every output with a 5 fF load, so a
+weaker driver or a heavier load takes from the outside's share. The 4,000 ps
+of shift mode are 40% of the 10 ns period. The whole top sign-off meets
+these budgets with +139.9 ps of setup slack at SS and +11.8 ps of hold slack
+over all paths (``runs/signoff_top.rst``). In a chip built on the Liberty
+views, the views' arcs replace these budgets.
+
+Reset
+-----
+
+``rst_n`` is active low, asserted asynchronously and released through a
+two-flop synchronizer in the spine, so the chip may release it without
+regard to ``clk``. Its paths end only at the synchronizer's clear pins and
+are bounded to 650 ps from the pin, which with 600 ps outside brings an
+assertion to both flops within one cycle.
+
+========================================  =====================================
+Item                                      Value
+========================================  =====================================
+minimum pulse                             16 cycles of ``clk``
+``in_ready`` and ``out_valid`` at 0       at most 4 cycles after ``rst_n`` falls
+``in_ready`` at 1                         within 24 cycles after ``rst_n`` rises
+========================================  =====================================
+
+``clk`` must run during the pulse. A shorter pulse leaves the engine in an
+undefined state. The lanes get a synchronous reset from the spine that lasts
+at least 12 cycles, so a lane is never reset alone.
+
+A reset in the middle of a block loses every staged and partly compressed
+block, and the configuration returns to its reset values (``D`` = 4,
+``S`` = 32). The host must then:
+
+* Withdraw any beat that it holds on ``in_data`` during the reset.
+* Resend from its start every block whose output block it has not received
+  in full, and discard the part of an output block that it received.
+* Send a configuration packet again if it used other values.
+
+The first data beat accepted after the release is beat 0 of a block. SRAM
+contents are not reset, and no output depends on them after a reset.
+
+Scan
+----
+
+The engine is full scan with 16 chains. Chain ``k`` enters at ``scan_in[k]``, runs through lane ``k div 4``,
+lane chain ``k mod 4``, and then through a segment of 283 or 284 spine flops
+to ``scan_out[k]`` (``runs/top_scan_order.rst``). The two reset synchronizer
+flops are not in any chain. Shift runs at 100 MHz (``clk`` at 10 ns) with
+``scan_en`` at 1, which also opens every clock gate. ``scan_en`` is at 0 in
+functional mode.
+
+The chain lengths and polarities come from the scan shift check on the final
+top (``make check-scan-top``), which shifted 96 bits through every chain and
+which ``runs/signoff_closure.rst`` records as passing. It holds ``rst_n`` and
+every functional input unknown during the shift, so a shift does not depend
+on them.
+
+=====  ========  ==========  ==========  ===========  ========
+Chain  Lane      Lane chain  Flops       Spine flops  Inverted
+=====  ========  ==========  ==========  ===========  ========
+0      u_lane0   0           1,440       284          no
+1      u_lane0   1           1,440       284          no
+2      u_lane0   2           1,440       284          no
+3      u_lane0   3           1,441       284          yes
+4      u_lane1   0           1,440       284          no
+5      u_lane1   1           1,440       284          no
+6      u_lane1   2           1,439       283          yes
+7      u_lane1   3           1,441       284          yes
+8      u_lane2   0           1,439       283          yes
+9      u_lane2   1           1,440       284          no
+10     u_lane2   2           1,440       284          no
+11     u_lane2   3           1,441       284          yes
+12     u_lane3   0           1,440       284          no
+13     u_lane3   1           1,439       283          yes
+14     u_lane3   2           1,440       284          no
+15     u_lane3   3           1,441       284          yes
+=====  ========  ==========  ==========  ===========  ========
+
+A chain marked inverted returns the complement of the bit shifted in. The
+longest chain needs 1,441 shift cycles, 14.4 us at 100 MHz. Neither mode
+times a change of ``scan_en``, because both hold it constant, so the test
+controller must let it settle before the next active clock edge. There is
+no capture mode of its own. A capture at 800 MHz is timed only as
+functional mode.
+
+Lane budgets and placements
+---------------------------
+
+The lane is hardened once and placed four times, mirrored about both axes
+(table under Outline and origin), with its port edge on the arm. Its port
+budgets are one set for all four placements, counted from the mean clock
+arrival at the lane's registers. Flat timing across both levels set them
+(``runs/lane_budgets.rst``), and ``constraints/ops_lane_func.sdc`` and
+``signoff/ops_lane.toml`` carry them.
+
+===============  =====  ========  ========
+Port             Dir    Max, ps   Min, ps
+===============  =====  ========  ========
+``fill_valid``   in     750       50
+``fill_data``    in     750       30
+``seq_credit``   in     270       30
+``ring_in``      in     310       20
+``rst_n``        in     750       30
+``scan_en``      in     750       50
+``scan_in``      in     910       50
+``fill_credit``  out    190       -20
+``seq_valid``    out    750       -20
+``seq_data``     out    750       -60
+``seq_bytes``    out    120       -50
+``seq_last``     out    750       -50
+``ring_out``     out    750       -10
+``scan_out``     out    750       -50
+===============  =====  ========  ========
+
+Shift mode keeps the minimums and raises every maximum to 4,000 ps. In the
+flat run on these budgets every port of every lane stayed inside its budget
+at SS and FF, in all four placements, and no flat path failed in either
+mode (``runs/lane_budgets.rst``). Six figures lie within 10 ps of their
+budget (``fill_data``, ``seq_credit``, ``scan_in``, ``seq_valid``,
+``seq_bytes``, ``seq_last``). The budgets hold only for these four
+placements. A lane placed anywhere else must be timed flat again.
+
+Estimates and what was not checked
+----------------------------------
+
+The top is not signed off. Its whole run passed every check on its own
+terms but ended SIGNOFF FAIL on three pending rows that no longer covered a
+failure, and it must be repeated to give its verdict
+(``runs/signoff_top.rst``). The lane is signed off.
+
+These figures rest on estimates:
+
+* Every SRAM has typical views only. Their timing arcs carry a 10% derate at
+  SS and FF, and every path through an SRAM is an estimate.
+* SRAM power is taken as 1.5 mW per 256x64, 2.5 mW per 256x128 and 5 mW per
+  256x256. The power figures and the IR drop are therefore estimates.
+* The activity for power comes from a run without cell delays, so glitch
+  power is left out.
+
+These were not checked, or only in part:
+
+* DRC ran on a sample of windows, 218 of the top's 1,088 and 39 of the
+  lane's 195 (``runs/signoff_top.rst``, ``runs/lane_v1_spacing.rst``). In the
+  top's run, 165,371 markers in 15 rules that stock blocks break too were
+  not judged.
+* The kit has no LVS deck. LVS traced the GDS's metal and vias to the cells'
+  pins and extracted no device. The SRAMs are black boxes without layout,
+  taken as their LEF pins, and the top traced the lanes to their pins only.
+* The kit has no antenna rules, so antennas were not checked.
+* Crosstalk is modelled neither by the flow nor by the sign-off.
+* One set of extraction rules serves the slow and the fast corner.
+* The IR drop is static, with ideal supplies at the assumed bump sites. No
+  dynamic drop was analysed. On an earlier grid with the same bumps,
+  ``make top-ir`` read 0.52 % on VDD where the sign-off read 1.88 %, and the
+  cause is not known (``runs/top_route.rst``). The figures above are the
+  sign-off's.
+* Equivalence and the RTL comparison ran with ``scan_en`` at 0 and did not
+  compare the ``scan_out`` ports. The crossing check did not search shift
+  mode.
+* Fanout is limited neither by the Liberty nor by the SDC.
+* The clock figures above are from the layout before the final one.
