@@ -144,6 +144,9 @@ lane-ir: $(LANE_FINAL)/ops_lane.odb
 	@grep -h "Net\|Percentage drop" $(LANE)/reports/ir.rpt
 
 # LANE SIGN-OFF
+# SIGNOFF_FLAGS reaches each level's whole run, for --record or --release.
+SIGNOFF_FLAGS ?=
+
 early-lane: $(LANE)/7_detail_place.odb
 	signoff run signoff/ops_lane.toml --early $(LANE)/7_detail_place.def
 
@@ -154,7 +157,7 @@ LANE_SIGNOFF_TIMING := slack,electrical,clocks,sdc,constrained,exceptions
 
 signoff-lane: lane-final lane-views
 	@status=0; \
-	signoff run signoff/ops_lane.toml -j 8 --out $(BUILD)/signoff/lane_full || status=1; \
+	signoff run signoff/ops_lane.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lane_full || status=1; \
 	$(call scan_shift,run --top ops_lane --netlist $(LANE_FINAL)/ops_lane.v --work $(SCAN)/lane) || status=1; \
 	$(call vt_mix,$(LANE_FINAL)/ops_lane.def) || status=1; \
 	$(call hold_buffers,$(LANE_FINAL)/ops_lane.def) || status=1; \
@@ -193,11 +196,29 @@ FORCE:
 
 -include flow/ops_top/rules.mk
 
+# HAND-OFF VIEWS
+include flow/views.mk
+
 # OWN CHECKS
 # Four-state reset, scan shift, threshold mix and hold-buffer area, each also run on a damaged input.
 include scripts/checks.mk
 .PHONY: checks-ci
 checks-ci: checks
+
+# RELEASE
+# The release bars at both levels, after the whole sign-off. Nothing may be open at a release.
+.PHONY: release release-runs
+release: signoff
+	@$(MAKE) --no-print-directory release-runs
+
+release-runs:
+	@status=0; \
+	signoff run signoff/ops_lane.toml --release -j 8 --out $(BUILD)/signoff/lane_release || status=1; \
+	signoff run signoff/ops_top.toml --release -j 8 --out $(BUILD)/signoff/top_release || status=1; \
+	exit $$status
+
+# INTEGRATION NOTES
+include scripts/docs.mk
 
 # PICTURES
 include scripts/pictures.mk

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Hold the placed top and the lane's views to the floorplan and scan targets."""
+"""Hold the placed or finished top and lane to the floorplan and scan targets."""
 
 import argparse
+import bisect
 import re
 import shutil
 import sys
@@ -86,7 +87,22 @@ def read_lef(path, library):
                     layer["direction"] = inner[1]
                 elif inner[0] in ("PITCH", "WIDTH", "SPACING") and len(inner) >= 3 and inner[0].lower() not in layer:
                     layer[inner[0].lower()] = float(inner[1])
+                elif inner[0] == "WIDTH" and len(inner) >= 3 and re.fullmatch(r"[\d.]+", inner[2]):
+                    layer.setdefault("spacing_table", []).append((float(inner[1]), float(inner[2])))
             layer.setdefault("order", len([l for l in library["layers"].values() if "order" in l]))
+        elif words[0] == "VIA" and len(words) >= 2:
+            name = words[1]
+            via = library.setdefault("vias", {}).setdefault(name, {})
+            layer = None
+            while index < len(lines):
+                inner = lines[index].replace(";", " ;").split()
+                index += 1
+                if inner[:2] == ["END", name]:
+                    break
+                if inner[:1] == ["LAYER"]:
+                    layer = inner[1]
+                elif inner[:1] == ["RECT"] and layer:
+                    via.setdefault(layer, []).append(tuple(round(float(word) * units) for word in inner[1:5]))
         elif words[0] == "MACRO":
             name = words[1]
             macro = {"name": name, "pins": {}, "obs": [], "class": "CORE", "size": (0.0, 0.0)}
@@ -164,14 +180,102 @@ def statements(text):
         raise CheckError(f"unterminated statement '{' '.join(words[:8])}'")
 
 
-def read_def(path):
+def via_shapes(words):
+    """Layer rectangles of a DEF via, given by its rectangles or by a via rule's cut array."""
+    shapes = defaultdict(list)
+    if "VIARULE" in words:
+        at = words.index
+        cut_x, cut_y = int(words[at("CUTSIZE") + 1]), int(words[at("CUTSIZE") + 2])
+        space_x, space_y = int(words[at("CUTSPACING") + 1]), int(words[at("CUTSPACING") + 2])
+        bottom_x, bottom_y, top_x, top_y = (int(words[at("ENCLOSURE") + k]) for k in range(1, 5))
+        rows, columns = (int(words[at("ROWCOL") + k]) for k in (1, 2)) if "ROWCOL" in words else (1, 1)
+        half_x = (columns * cut_x + (columns - 1) * space_x) / 2
+        half_y = (rows * cut_y + (rows - 1) * space_y) / 2
+        bottom, _, top = words[at("LAYERS") + 1:at("LAYERS") + 4]
+        shapes[bottom].append((-half_x - bottom_x, -half_y - bottom_y, half_x + bottom_x, half_y + bottom_y))
+        shapes[top].append((-half_x - top_x, -half_y - top_y, half_x + top_x, half_y + top_y))
+        return dict(shapes)
+    for at, word in enumerate(words):
+        if word == "RECT":
+            numbers = [int(value) for value in words[at + 2:at + 9] if re.fullmatch(r"-?\d+", value)]
+            shapes[words[at + 1]].append(tuple(numbers[:4]))
+    return dict(shapes)
+
+
+def route_shapes(words, layer_name, vias, metals, default_width):
+    """Rectangles on one layer of a net's routing, as (x0, y0, x1, y1, width) in database units.
+    A regular wire reaches half its width beyond its end points, as DEF has it. A special wire
+    gives its own width."""
+    found = []
+    starts = ("ROUTED", "NEW", "FIXED", "COVER", "NOSHIELD")
+    at = 0
+    while at < len(words):
+        if words[at] not in starts or at + 1 >= len(words):
+            at += 1
+            continue
+        layer = words[at + 1]
+        at += 2
+        width = default_width
+        if default_width is None:
+            width = int(words[at])
+            at += 1
+        point = None
+        while at < len(words) and words[at] not in starts:
+            word = words[at]
+            if word == "+":
+                if words[at + 1] in ("SHAPE", "STYLE", "MASK"):
+                    at += 3
+                    continue
+                break
+            if word in ("TAPER", "MASK", "TAPERRULE"):
+                at += 1 if word == "TAPER" else 2
+                continue
+            if word in ("RECT", "VIRTUAL", "("):
+                close = words.index(")", at)
+                values = words[at + (2 if word != "(" else 1):close]
+                at = close + 1
+                if word == "RECT":
+                    x0, y0, x1, y1 = (int(value) for value in values)
+                    if layer == layer_name and point:
+                        found.append((point[0] + x0, point[1] + y0, point[0] + x1, point[1] + y1, y1 - y0))
+                    continue
+                x = point[0] if values[0] == "*" else int(values[0])
+                y = point[1] if values[1] == "*" else int(values[1])
+                if word == "(" and point and layer == layer_name:
+                    half = width / 2
+                    found.append((min(point[0], x) - half, min(point[1], y) - half,
+                                  max(point[0], x) + half, max(point[1], y) + half, width))
+                point = (x, y)
+                continue
+            via = vias.get(word)
+            if via is None:
+                raise CheckError(f"unknown via or word '{word}' in the routing")
+            if point:
+                for x0, y0, x1, y1 in via.get(layer_name, []):
+                    found.append((point[0] + x0, point[1] + y0, point[0] + x1, point[1] + y1, min(x1 - x0, y1 - y0)))
+            others = [name for name in via if name in metals and name != layer]
+            if others:
+                layer = others[0]
+            at += 1
+    return found
+
+
+def read_def(path, shapes_layer=None, library=None):
+    """The design's components, pins, nets and tracks. With shapes_layer, also the signal and
+    supply rectangles that its routing puts on that layer."""
     with open(path) as file:
         text = file.read()
     design = {"components": {}, "pins": {}, "nets": {}, "tracks": defaultdict(dict),
-              "routed_layers": Counter()}
+              "routed_layers": Counter(), "signal_shapes": [], "supply_shapes": [], "rules": {},
+              "net_rules": {}}
     section = None
     skipped = {"VIAS", "SPECIALNETS", "BLOCKAGES", "REGIONS", "GROUPS", "PROPERTYDEFINITIONS",
                "NONDEFAULTRULES", "FILLS", "SCANCHAINS", "STYLES"}
+    if shapes_layer:
+        skipped -= {"VIAS", "SPECIALNETS", "NONDEFAULTRULES"}
+        vias = {name: {layer: list(rects) for layer, rects in via.items()}
+                for name, via in library.get("vias", {}).items()}
+        metals = {name for name, layer in library["layers"].items() if layer.get("type") == "ROUTING"}
     for words in statements(text):
         key = words[0]
         if section:
@@ -182,6 +286,19 @@ def read_def(path):
                 continue
             if key != "-":
                 raise CheckError(f"{path}: cannot read in {section}: {' '.join(words[:8])}")
+            if section == "VIAS":
+                vias[words[1]] = via_shapes(words)
+                continue
+            if section == "NONDEFAULTRULES":
+                for at, word in enumerate(words):
+                    if word == "LAYER" and words[at + 1] == shapes_layer:
+                        rule = dict(zip(words[at + 2:at + 6:2], words[at + 3:at + 7:2]))
+                        design["rules"][words[1]] = (int(rule.get("WIDTH", 0)), int(rule.get("SPACING", 0)))
+                continue
+            if section == "SPECIALNETS":
+                shapes = route_shapes(words, shapes_layer, vias, metals, None)
+                design["supply_shapes"] += [(unescape(words[1]), *shape) for shape in shapes]
+                continue
             if section == "COMPONENTS":
                 name, master = unescape(words[1]), words[2]
                 place = None
@@ -214,6 +331,14 @@ def read_def(path):
                 for layer_at, word in enumerate(words):
                     if word in ("ROUTED", "NEW") and layer_at + 1 < len(words):
                         design["routed_layers"][words[layer_at + 1]] += 1
+                if shapes_layer:
+                    rule = words[words.index("NONDEFAULTRULE") + 1] if "NONDEFAULTRULE" in words else None
+                    if rule:
+                        design["net_rules"][name] = rule
+                    width = design["rules"].get(rule, (0, 0))[0] or \
+                        round(library["layers"][shapes_layer]["width"] * design["units"])
+                    shapes = route_shapes(words, shapes_layer, vias, metals, width)
+                    design["signal_shapes"] += [(name, *shape) for shape in shapes]
             continue
         if key in ("VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "TECHNOLOGY", "HISTORY", "ROW",
                    "GCELLGRID"):
@@ -226,7 +351,8 @@ def read_def(path):
         elif key == "TRACKS":
             axis, start, count, step, layer = words[1], int(words[2]), int(words[4]), int(words[6]), words[8]
             design["tracks"][layer][axis] = (start, step, count)
-        elif key in ("COMPONENTS", "PINS", "NETS") or key in skipped:
+            design.setdefault("track_sets", []).append((layer, axis, start, step, count))
+        elif key in ("COMPONENTS", "PINS", "NETS", "VIAS", "SPECIALNETS", "NONDEFAULTRULES") or key in skipped:
             section = key
         elif key == "END" and words[1] == "DESIGN":
             break
@@ -294,7 +420,7 @@ class Report:
             self.failures.append(name)
 
 
-def check_lane_views(report, settings, library, lane, lane_def, lane_settings):
+def check_lane_views(report, settings, library, lane, lane_settings):
     units = 1000
     width, height = lane["size"]
     layers = library["layers"]
@@ -352,32 +478,174 @@ def check_lane_views(report, settings, library, lane, lane_def, lane_settings):
     report.item("lane_reserved_tracks", enough and len(phases) == 1,
                 f"{len(tracks)} free {layer['name']} tracks of {total} (one in {period} planned), phases {dict(phases)}")
 
-    if lane_def is None:
-        report.item("lane_utilization", False, "no placed lane DEF given")
-        report.item("lane_chains", False, "no placed lane DEF given")
-        return
-    die = lane_def["die"]
-    area = (die[2] - die[0]) * (die[3] - die[1]) / lane_def["units"] ** 2
+
+
+def read_sram_row(path):
+    """The lane's SRAM row as its floorplan script lists it: instance pattern and orientation."""
+    with open(path) as file:
+        match = re.search(r"^set sram_row \{(.*?)\}", file.read(), re.S | re.M)
+    if not match:
+        raise CheckError(f"{path} sets no sram_row")
+    words = match.group(1).split()
+    return dict(zip(words[0::3], words[1::3]))
+
+
+def pin_box(pin):
+    """A DEF pin's first shape in the design's frame."""
+    x, y, orient = pin["place"]
+    x0, y0, x1, y1 = pin["rect"]
+    corners = [(x0, y0), (x1, y1)]
+    turn = {"N": lambda u, v: (u, v), "S": lambda u, v: (-u, -v), "W": lambda u, v: (-v, u),
+            "E": lambda u, v: (v, -u), "FN": lambda u, v: (-u, v), "FS": lambda u, v: (u, -v),
+            "FW": lambda u, v: (v, u), "FE": lambda u, v: (-v, -u)}[orient]
+    points = [turn(u, v) for u, v in corners]
+    return (x + min(p[0] for p in points), y + min(p[1] for p in points),
+            x + max(p[0] for p in points), y + max(p[1] for p in points))
+
+
+def spacing(layer, width):
+    """Least spacing on a layer next to a shape of this width (microns)."""
+    found = layer["spacing"]
+    for least, value in layer.get("spacing_table", []):
+        if width >= least - 1e-9:
+            found = value
+    return found
+
+
+def intrusions(shapes, centres, layer, units, net_spacing):
+    """Shapes that come nearer to a track wire at any of the centres (dbu, sorted) than spacing allows."""
+    half_wire = layer["width"] * units / 2
+    found = []
+    for shape in shapes:
+        name, x0, y0, x1, y1, width = shape
+        keep = half_wire + max(spacing(layer, max(width / units, layer["width"])) * units, net_spacing.get(name, 0))
+        at = bisect.bisect_right(centres, y0 - keep)
+        if at < len(centres) and centres[at] < y1 + keep:
+            found.append((name, centres[at], shape))
+    return found
+
+
+def check_lane_layout(report, settings, library, lane, design, sram_row, final):
+    """The lane's own DEF, placed or finished: pins, SRAMs, utilization, chains and routing layers,
+    and on a routed lane the M6 tracks that belong to the top."""
+    units = design["units"]
+    layers = library["layers"]
+    die = design["die"]
+    width = die[2] - die[0]
+    stage = "finished" if final else "placed"
+
+    # pins on the port edge, clk at its midpoint, links in the inner half
+    signals = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    boxes = {}
+    for name, pin in signals.items():
+        if pin["place"] is None or pin["rect"] is None:
+            raise CheckError(f"lane pin {name} is not placed")
+        boxes[name] = pin_box(pin)
+    off_edge = sorted(name for name, box in boxes.items() if box[1] > die[1])
+    report.item("lane_pin_edge", not off_edge and bool(signals),
+                f"{len(signals) - len(off_edge)} of {len(signals)} signal pins of the {stage} lane on the port edge"
+                + (f", off: {off_edge[:5]}" if off_edge else ""))
+    clk = boxes.get("clk")
+    if clk:
+        pitch = layers[signals["clk"]["layer"]]["pitch"] * units
+        centre = (clk[0] + clk[2]) / 2
+        report.item("lane_pin_clk", abs(centre - (die[0] + die[2]) / 2) <= pitch and clk[1] <= die[1],
+                    f"clk at x = {centre / units:.3f} um, y = {clk[1] / units:.3f} um, midpoint {(die[0] + die[2]) / 2 / units:.3f} um")
+    else:
+        report.item("lane_pin_clk", False, "lane DEF has no clk pin")
+    outer = sorted(name for name, box in boxes.items()
+                   if re.match(r"(fill|seq|ring)_", name) and (box[0] + box[2]) / 2 < die[0] + width / 2)
+    report.item("lane_pin_inner", not outer, "fill, sequence and ring pins in the inner half of the port edge"
+                + (f", outside: {outer[:5]}" if outer else ""))
+
+    # SRAM row
+    macros = {name: component for name, component in design["components"].items()
+              if library["macros"].get(component["master"], {}).get("class", "").startswith("BLOCK")}
+    wrong = []
+    for pattern, orientation in sram_row.items():
+        found = [name for name in macros if name.startswith(pattern + ".")]
+        if len(found) != 1:
+            wrong.append(f"{pattern} matches {len(found)} macros")
+            continue
+        place = macros[found[0]]["place"]
+        orient = ORIENT_NAMES.get(place[3], place[3]) if place else None
+        if orient != orientation:
+            wrong.append(f"{found[0]} {orient}, planned {orientation}")
+    report.item("lane_macro_orientation", not wrong and len(macros) == len(sram_row),
+                f"{len(macros)} SRAMs, planned {len(sram_row)} as {' '.join(f'{k} {v}' for k, v in sram_row.items())}"
+                + (f"; wrong: {wrong}" if wrong else ""))
+
+    # Logic is every instance with a signal pin, and the SRAMs. Fill, decap, tap and endcap cells
+    # have supply pins only and stay out, while clock tree and repair buffers count, so a placed and
+    # a finished lane are held to the plan alike.
+    area = (die[2] - die[0]) * (die[3] - die[1]) / units ** 2
     used = 0.0
-    for component in lane_def["components"].values():
+    physical = 0.0
+    for component in design["components"].values():
         macro = library["macros"].get(component["master"])
         if macro is None:
             raise CheckError(f"lane cell {component['master']} is in no LEF")
-        if macro["class"].startswith("CORE") and "FILL" in component["master"].upper():
-            continue
-        used += macro["size"][0] * macro["size"][1]
+        size = macro["size"][0] * macro["size"][1]
+        if macro["class"].startswith("BLOCK") or any(pin["use"] not in ("POWER", "GROUND") for pin in macro["pins"].values()):
+            used += size
+        else:
+            physical += size
     utilization = 100 * used / area
     target = float(settings["lane_utilization"])
     tolerance = float(settings["lane_utilization_tolerance"])
     report.item("lane_utilization", abs(utilization - target) <= tolerance,
-                f"{utilization:.1f}% of {area:.0f} um2, target {target:.0f} +- {tolerance:.0f}")
-    found = trace_chains(lane_def, library, [f"scan_in[{k}]" for k in range(chains)], {})
+                f"{utilization:.1f}% of {area:.0f} um2 is logic and SRAM in the {stage} lane, target {target:.0f} +- {tolerance:.0f}"
+                f" (fill, decap and taps {100 * physical / area:.1f}%)")
+
+    # scan chains and routing layers
+    chains = int(settings["lane_chains"])
+    found = trace_chains(design, library, [f"scan_in[{k}]" for k in range(chains)], {})
     ends = [end for end, _, _ in found.values()]
     counts = [flops for _, flops, _ in found.values()]
     report.item("lane_chains", all(end == ("PIN", f"scan_out[{k}]") for k, end in enumerate(ends)) and min(counts) > 0,
                 f"{chains} chains from scan_in to scan_out of {counts} flops")
-    high = sorted(name for name in lane_def["routed_layers"] if layers[name]["order"] > route_top)
+    route_top = layers[settings["lane_routing_layer"]]["order"]
+    high = sorted(name for name in design["routed_layers"] if layers[name]["order"] > route_top)
     report.item("lane_routing", not high, f"lane signal routing above {settings['lane_routing_layer']}: {high or 'none'}")
+    if not final:
+        return
+
+    # M6 tracks of the top
+    # A lane shape blocks a track where it stands nearer to a wire on it than the layer's spacing
+    # table allows. The clock's own wider spacing is reported but does not fail, because the
+    # router's rules, not the lane's, decide where the top may route.
+    layer = layers[settings["reserved_track_layer"]]
+    step = round(layer["pitch"] * units) * int(settings["reserved_track_period"])
+    reserved = list(range(die[1], die[3] + 1, step))
+    if not design["signal_shapes"]:
+        raise CheckError(f"the finished lane has no {layer['name']} routing")
+    on_reserved = intrusions(design["signal_shapes"], reserved, layer, units, {})
+    net_spacing = {name: design["rules"][rule][1] for name, rule in design["net_rules"].items() if rule in design["rules"]}
+    clock_near = {track for _, track, _ in intrusions(design["signal_shapes"], reserved, layer, units, net_spacing)}
+    report.item("lane_m6_signal", not on_reserved,
+                f"{len(design['signal_shapes'])} {layer['name']} signal shapes, {len(on_reserved)} on or beside the "
+                f"{len(reserved)} reserved tracks (y = {step / units:.3f} n um)"
+                + (f", such as {on_reserved[0][0]} at y = {on_reserved[0][1] / units:.3f}" if on_reserved else "")
+                + f"; {len(clock_near)} reserved tracks within the clock's own spacing")
+    router = [(start, pattern_step, count) for name, axis, start, pattern_step, count in design.get("track_sets", [])
+              if name == layer["name"] and axis == "Y"]
+    shared = [start for start, pattern_step, count in router
+              if any((start + k * pattern_step - die[1]) % step == 0 for k in range(min(count, step)))]
+    report.item("lane_m6_tracks", bool(router) and not shared,
+                f"router tracks on {layer['name']} at y = " + ", ".join(f"{start / units:.3f} + {pattern_step / units:.3f} n" for start, pattern_step, _ in router)
+                + (f"; pattern from {shared[0] / units:.3f} meets a reserved track" if shared else ""))
+
+    # Gaps that the abstract opens beside a supply strap are too narrow for the strap's wide
+    # spacing, so the top can't use them. They are counted apart from the usable tracks.
+    free = sorted(die[1] + round(centre * units) for centre in free_tracks(lane, layer, units))
+    blocked = intrusions(design["signal_shapes"], free, layer, units, {})
+    beside = {track for _, track, _ in intrusions(design["supply_shapes"], free, layer, units, {})}
+    usable = len(free) - len(beside)
+    least = 0.8 * (die[3] - die[1]) / step
+    report.item("lane_m6_free", bool(free) and not blocked and usable >= least,
+                f"{len(free)} {layer['name']} tracks free in the abstract, {len(blocked)} lane signal shapes on or beside them, "
+                f"{len(beside)} too near a supply strap, {usable} usable (at least {least:.0f})"
+                + (f", such as {blocked[0][0]} at y = {blocked[0][1] / units:.3f}" if blocked else ""))
 
 
 def trace_chains(design, library, starts, through):
@@ -622,6 +890,62 @@ def damage(source, target):
     return {"clk_centerline", "lane_orientation", "lane_grid", "macro_halo", "top_chains"}
 
 
+def edit(text, pattern, replace, what):
+    text, count = re.subn(pattern, replace, text, count=1, flags=re.S | re.M)
+    if not count:
+        raise CheckError(f"the copy could not be damaged: {what}")
+    return text
+
+
+def damage_one(kind, source, target):
+    """A copy with one planned fault, and the item that must fail on it."""
+    with open(source) as file:
+        text = file.read()
+    nets = text.index("\nNETS ")
+    if kind == "lane-m6":
+        head, tail = text[:nets], text[nets:]
+        tail = edit(tail, r"(NEW M6 \( \d+ )(\d+)( \) \( \d+ \* \))",
+                    lambda m: m.group(1) + str(int(m.group(2)) // 192 * 192) + m.group(3), "no M6 signal wire")
+        text, item = head + tail, "lane_m6_signal"
+    elif kind == "lane-pin":
+        top = re.search(r"^DIEAREA \( \d+ \d+ \) \( \d+ (\d+) \)", text, re.M).group(1)
+        text = edit(text, r"(- fill_valid \+ NET fill_valid .*?\+ (?:FIXED|PLACED) \( \d+ )\d+ \) N",
+                    lambda m: f"{m.group(1)}{int(top) - 192} ) S", "no fill_valid pin")
+        item = "lane_pin_edge"
+    elif kind == "lane-clk":
+        text = edit(text, r"(- clk \+ NET clk .*?\+ (?:FIXED|PLACED) \( )(\d+)",
+                    lambda m: m.group(1) + str(int(m.group(2)) - 5040), "no clk pin")
+        item = "lane_pin_clk"
+    elif kind == "lane-utilization":
+        text, count = re.subn(r"^(\s*- \S+ )DECAPx10_ASAP7_75t_(\w+)", r"\1BUFx10_ASAP7_75t_\2", text, flags=re.M)
+        if not count:
+            raise CheckError("the copy could not be damaged: no DECAPx10 cells")
+        item = "lane_utilization"
+    elif kind == "lane-macro":
+        text = edit(text, r"(- u_head\.\S+ fakeram\w+ \+ \w+ \( \d+ \d+ \) )FN", r"\1N", "no mirrored u_head")
+        item = "lane_macro_orientation"
+    elif kind == "top-channel":
+        for name, step in (("u_lane0", -1500), ("u_lane1", 1500)):
+            text = edit(text, rf"(- {name} ops_lane \+ \w+ \( )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + step), name)
+        item = "channel_width"
+    elif kind == "top-pin":
+        right = re.search(r"^DIEAREA \( \d+ \d+ \) \( (\d+) \d+ \)", text, re.M).group(1)
+        text = edit(text, r"(- in_valid \+ NET in_valid .*?\+ (?:FIXED|PLACED) \( )(\d+) (\d+) \)",
+                    lambda m: f"{m.group(1)}{int(right) - int(m.group(2))} {m.group(3)} )", "no in_valid pin")
+        item = "pin_sides"
+    elif kind == "top-macro":
+        text = edit(text, r"(- u_egress_ram1\.u_macro fakeram7_256x256 \+ \w+ \( \d+ \d+ \) )N", r"\1FN", "no upright u_egress_ram1")
+        item = "sram_orientation"
+    else:
+        raise CheckError(f"no damage named {kind}")
+    with open(target, "w") as file:
+        file.write(text)
+    return {item}
+
+
+DAMAGES = ("top", "lane-m6", "lane-pin", "lane-clk", "lane-utilization", "lane-macro", "top-channel", "top-pin", "top-macro")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--settings", required=True)
@@ -629,10 +953,13 @@ def main():
     parser.add_argument("--cell-lef", action="append", default=[])
     parser.add_argument("--macro-lef", action="append", default=[])
     parser.add_argument("--lane-lef", required=True)
-    parser.add_argument("--top-def", required=True)
+    parser.add_argument("--top-def")
     parser.add_argument("--lane-def")
     parser.add_argument("--lane-settings", default="flow/ops_lane/setup.tcl")
-    parser.add_argument("--damage-copy", help="damage a copy of the top DEF here and check that instead")
+    parser.add_argument("--lane-floorplan", default="flow/ops_lane/floorplan.tcl")
+    parser.add_argument("--final", action="store_true", help="the DEFs are finished layouts, routed and filled")
+    parser.add_argument("--damage", choices=DAMAGES, default="top", help="the fault that --damage-copy plants")
+    parser.add_argument("--damage-copy", help="damage a copy of the top or lane DEF here and check that instead")
     parser.add_argument("--expect-failure", action="store_true", help="pass only if the damaged items fail")
     arguments = parser.parse_args()
 
@@ -645,17 +972,35 @@ def main():
         lane = library["macros"].get("ops_lane")
         if lane is None:
             raise CheckError(f"{arguments.lane_lef} has no ops_lane")
+        if not arguments.top_def and not arguments.lane_def:
+            raise CheckError("neither a top nor a lane DEF given")
         expected = set()
-        top_def = arguments.top_def
+        top_def, lane_def = arguments.top_def, arguments.lane_def
+        levels = {"top", "lane"}
         if arguments.damage_copy:
-            expected = damage(top_def, arguments.damage_copy)
-            top_def = arguments.damage_copy
-        top = read_def(top_def)
-        lane_def = read_def(arguments.lane_def) if arguments.lane_def else None
+            level = arguments.damage.split("-")[0]
+            source = top_def if level == "top" else lane_def
+            if source is None:
+                raise CheckError(f"no {level} DEF to damage")
+            expected = damage(source, arguments.damage_copy) if arguments.damage == "top" else \
+                damage_one(arguments.damage, source, arguments.damage_copy)
+            top_def, lane_def = (arguments.damage_copy, None) if level == "top" else (None, arguments.damage_copy)
+            levels = {level}
         lane_settings = read_level_settings(arguments.lane_settings, ["top_routing_layer", "scan_chains"])
-        if not arguments.damage_copy:
-            check_lane_views(report, settings, library, lane, lane_def, lane_settings)
-        check_top(report, settings, library, lane, top)
+        if "lane" in levels and not arguments.damage_copy:
+            check_lane_views(report, settings, library, lane, lane_settings)
+        if "lane" in levels:
+            if lane_def is None:
+                report.item("lane_layout", False, "no lane DEF given")
+            else:
+                design = read_def(lane_def, settings["reserved_track_layer"] if arguments.final else None, library)
+                check_lane_layout(report, settings, library, lane, design, read_sram_row(arguments.lane_floorplan),
+                                  arguments.final)
+        if "top" in levels:
+            if top_def is None:
+                report.item("top_layout", False, "no top DEF given")
+            else:
+                check_top(report, settings, library, lane, read_def(top_def))
     except (CheckError, OSError, KeyError, ValueError, IndexError) as error:
         print(f"FAIL  check could not run: {type(error).__name__}: {error}")
         return 1

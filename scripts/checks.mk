@@ -25,7 +25,8 @@ CHECK_LEFS ?= $(foreach vt,L R SL,$(CHECK_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_22012
 CHECK_SRAM_MODELS ?= $(wildcard tests/models/fakeram*.sv)
 
 .PHONY: checks checks-good checks-bad check-xprop check-xprop-bad check-scan-lane check-scan-top \
-  check-scan-lane-bad check-scan-top-bad check-vt check-vt-bad check-hold check-hold-bad
+  check-scan-lane-bad check-scan-top-bad check-vt check-vt-bad check-hold check-hold-bad \
+  check-port-budgets check-port-budgets-bad
 
 checks: checks-good checks-bad
 checks-good: check-xprop check-scan-lane check-scan-top check-vt check-hold
@@ -124,3 +125,34 @@ check-hold-bad:
 	  inside && /^ *- / && $$3 !~ /^(TAPCELL|FILLER|DECAP)/ && ++count % 5 == 0 { $$2 = "hold" count } { print }' \
 	  $(CHECK_LANE_DEF) > $(CHECKS)/hold_bad/lane.def
 	@$(call expect_failure,$(call hold_buffers,$(CHECKS)/hold_bad/lane.def),HOLD BUFFERS FAIL,$(CHECKS)/hold_bad/expect.log)
+
+# PORT BUDGETS
+# Every lane port's flat figures, in each placement, mode and corner, against the lane's own
+# budgets. The tables come from flat timing of the routed levels, which CI does not reach, so
+# these two run in the top's sign-off only.
+CHECK_FLAT ?= $(CHECK_TOP_DIR)/flat
+CHECK_LANE_LEF ?= $(or $(TOP_LANE_VIEWS),$(CHECK_LANE_DIR)/views)/ops_lane.lef
+BUDGETS := $(CHECKS)/port_budgets
+BUDGET_TABLES := $(foreach mode,func shift,$(foreach corner,SS FF,flat_ports_$(mode)_$(corner).tsv))
+port_budgets = python3 scripts/check_port_budgets.py --budgets signoff/ops_lane.toml --lef $(CHECK_LANE_LEF) \
+  --clock clk $(foreach mode,func shift,$(foreach corner,SS FF,--table $(mode):$(corner):$(1)/flat_ports_$(mode)_$(corner).tsv))
+
+check-port-budgets:
+	@$(call port_budgets,$(CHECK_FLAT))
+
+# Each case copies the four tables and changes one line of one of them.
+# $(1) case, $(2) table, $(3) lane, $(4) port, $(5) change, $(6) text that the failure must print
+port_budget_case = mkdir -p $(BUDGETS)/$(1) && cp $(addprefix $(CHECK_FLAT)/,$(BUDGET_TABLES)) $(BUDGETS)/$(1)/ && \
+  awk -F'\t' -v OFS='\t' -v lane=$(3) -v port=$(4) '$$1 == lane && $$2 == port { hit = 1; $(5) } { print } \
+  END { exit !hit }' $(CHECK_FLAT)/$(2) > $(BUDGETS)/$(1)/$(2) && \
+  $(call expect_failure,$(call port_budgets,$(BUDGETS)/$(1)),$(6),$(BUDGETS)/$(1)/expect.log)
+
+# A figure pushed outside its budget on each side, in each mode and corner, a port left out and
+# a figure that does not parse.
+check-port-budgets-bad:
+	@$(call port_budget_case,func_SS_input_max,flat_ports_func_SS.tsv,u_lane0,fill_valid,$$4 += 1000,BUDGET FAIL func SS u_lane0 fill_valid: input max)
+	@$(call port_budget_case,func_FF_output_min,flat_ports_func_FF.tsv,u_lane3,seq_valid,$$5 -= 100,BUDGET FAIL func FF u_lane3 seq_valid: output min)
+	@$(call port_budget_case,shift_SS_output_max,flat_ports_shift_SS.tsv,u_lane1,fill_credit,$$4 += 5000,BUDGET FAIL shift SS u_lane1 fill_credit: output max)
+	@$(call port_budget_case,shift_FF_input_min,flat_ports_shift_FF.tsv,u_lane2,seq_credit,$$5 -= 100,BUDGET FAIL shift FF u_lane2 seq_credit: input min)
+	@$(call port_budget_case,missing,flat_ports_func_SS.tsv,u_lane2,seq_last,next,BUDGET FAIL func SS u_lane2 seq_last: not in the flat table)
+	@$(call port_budget_case,unparsed,flat_ports_shift_FF.tsv,u_lane1,rst_n,$$5 = "none",cannot read)

@@ -1,7 +1,8 @@
 TOP := $(BUILD)/ops_top
 
 .PHONY: top top-synth top-floorplan top-place top-clock top-repair top-global-route top-route top-eco top-final top-gds top-picture \
-  top-flat-timing top-clock-report signoff-top signoff-top-timing top-ir top-floorplan-check early-top top-ci clean-top
+  top-flat-timing top-clock-report signoff-top signoff-top-timing top-ir top-floorplan-check top-floorplan-final \
+  top-floorplan-final-bad early-top top-ci clean-top
 
 # TOP SOURCES
 # The lane is a hardened block here: ops_lane.sv gives its ports, and its views give its timing.
@@ -155,11 +156,38 @@ TOP_CHECK := python3 scripts/check_floorplan.py --settings flow/ops_top/settings
   --lane-settings flow/ops_lane/setup.tcl --tech-lef $(TOP_KIT_LEF)/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,--cell-lef $(TOP_KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach name,fakeram_256x64 fakeram_256x128 fakeram7_256x256,--macro-lef $(TOP_KIT_LEF)/$(name).lef) \
-  --lane-lef $(TOP_LANE_VIEWS)/ops_lane.lef --top-def $(TOP)/7_detail_place.def
+  --lane-lef $(TOP_LANE_VIEWS)/ops_lane.lef
+FLOORPLAN = $(CHECKS)/floorplan
 
 top-floorplan-check: $(TOP)/7_detail_place.odb $(LANE)/7_detail_place.odb
-	@$(TOP_CHECK) --lane-def $(LANE)/7_detail_place.def
-	@$(TOP_CHECK) --damage-copy $(TOP)/floorplan_check_damaged.def --expect-failure
+	@$(TOP_CHECK) --top-def $(TOP)/7_detail_place.def --lane-def $(LANE)/7_detail_place.def
+	@mkdir -p $(FLOORPLAN)
+	@$(TOP_CHECK) --top-def $(TOP)/7_detail_place.def --damage-copy $(FLOORPLAN)/top_placed_damaged.def --expect-failure
+
+# The finished layouts as well, with the lane's routed M6 against the tracks that the top owns.
+# These targets build nothing, so that they never start a layout run, and a missing DEF fails.
+FLOORPLAN_TOP_DEF ?= $(TOP_FINAL)/ops_top.def
+FLOORPLAN_LANE_DEF ?= $(LANE)/final/ops_lane.def
+
+top-floorplan-final:
+	@$(TOP_CHECK) --final --top-def $(FLOORPLAN_TOP_DEF) --lane-def $(FLOORPLAN_LANE_DEF)
+
+# Each damaged copy carries one fault and must fail on the item that it names.
+# $(1) level, $(2) its DEF, $(3) fault, $(4) item
+floorplan_bad = $(call expect_failure,$(TOP_CHECK) --final --$(1)-def $(2) --damage $(3) \
+  --damage-copy $(FLOORPLAN)/$(3).def,FAIL  $(4):,$(FLOORPLAN)/$(3).log)
+
+top-floorplan-final-bad:
+	@mkdir -p $(FLOORPLAN)
+	@$(call floorplan_bad,lane,$(FLOORPLAN_LANE_DEF),lane-m6,lane_m6_signal)
+	@$(call floorplan_bad,lane,$(FLOORPLAN_LANE_DEF),lane-pin,lane_pin_edge)
+	@$(call floorplan_bad,lane,$(FLOORPLAN_LANE_DEF),lane-clk,lane_pin_clk)
+	@$(call floorplan_bad,lane,$(FLOORPLAN_LANE_DEF),lane-utilization,lane_utilization)
+	@$(call floorplan_bad,lane,$(FLOORPLAN_LANE_DEF),lane-macro,lane_macro_orientation)
+	@$(call floorplan_bad,top,$(FLOORPLAN_TOP_DEF),top-channel,channel_width)
+	@$(call floorplan_bad,top,$(FLOORPLAN_TOP_DEF),top-pin,pin_sides)
+	@$(call floorplan_bad,top,$(FLOORPLAN_TOP_DEF),top-macro,sram_orientation)
+	@rm -f $(foreach fault,lane-m6 lane-pin lane-clk lane-utilization lane-macro top-channel top-pin top-macro,$(FLOORPLAN)/$(fault).def)
 
 # TOP SIGN-OFF
 early-top: $(TOP)/7_detail_place.odb $(LANE_VIEWS)
@@ -172,13 +200,21 @@ TOP_SIGNOFF_TIMING := slack,electrical,clocks,sdc,constrained,exceptions
 
 signoff-top: top-final top-gds
 	@status=0; \
-	signoff run signoff/ops_top.toml -j 8 --out $(BUILD)/signoff/top_full || status=1; \
+	signoff run signoff/ops_top.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/top_full || status=1; \
 	$(MAKE) --no-print-directory top-clock-report || status=1; \
 	$(MAKE) --no-print-directory top-flat-timing || status=1; \
 	$(MAKE) --no-print-directory top-ir || status=1; \
 	$(MAKE) --no-print-directory check-scan-top CHECK_TOP_NETLIST=$(TOP_FINAL)/ops_top.v || status=1; \
 	$(call vt_mix,$(TOP_FINAL)/ops_top.def --block ops_lane) || status=1; \
 	$(call hold_buffers,$(TOP_FINAL)/ops_top.def --block ops_lane) || status=1; \
+	$(MAKE) --no-print-directory top-floorplan-final || status=1; \
+	$(MAKE) --no-print-directory top-floorplan-final-bad || status=1; \
+	$(MAKE) --no-print-directory check-port-budgets || status=1; \
+	$(MAKE) --no-print-directory check-port-budgets-bad || status=1; \
+	$(MAKE) --no-print-directory pin-table-check || status=1; \
+	$(MAKE) --no-print-directory pin-table-check-bad || status=1; \
+	$(MAKE) --no-print-directory views views-check views-compare || status=1; \
+	$(MAKE) --no-print-directory views-check-bad views-compare-bad || status=1; \
 	exit $$status
 
 signoff-top-timing: top-final top-gds
