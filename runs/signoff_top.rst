@@ -33,3 +33,25 @@ gatesim                      lane assertion       pass
 The deck ran on 218 of the die's 1,088 windows, so the rest of the die was
 not checked for DRC. Timing through the staging SRAMs and the lanes' SRAMs
 rests on typical-only views and is an estimate.
+
+Repeat on the files of fded4dc
+------------------------------
+
+The whole run was repeated with ``--record`` on the layout of fded4dc (the
+same layout as 137ead9, streamed without timestamps). Ahead of it, only the
+lane's ``drc`` and ``lvs`` were run on the restreamed lane GDS
+(``--only drc,lvs``), not the lane's whole run. The top's ``levels`` check
+reads the newest lane report under ``build/signoff`` and found that partial
+one::
+
+    PASS  drc          3 of 3 items passed, 1745 s
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail ops_lane: build/signoff/lane_decks/report.json says PARTIAL
+    SIGNOFF FAIL ops_top (not signed off): 28 passed; failed: levels
+
+Every other check passed, with the figures of the earlier run (setup
++139.9 ps, hold +11.8 ps, mutants 26 of 30). The top's power read 31.7 mW,
+the spine alone, because the partial lane report carries no power for the
+lanes, so the recorded figures were not kept. The verdict comes from
+``make signoff``, which runs the lane's whole sign-off ahead of the top's
+(``runs/release.rst``).
