@@ -8,7 +8,13 @@ foreach bterm [$block getBTerms] {
   odb::dbBTerm_destroy $bterm
   if {$net eq "NULL"} continue
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [llength [$net getITerms]] == 1} { odb::dbInst_destroy [$iterm getInst] }
+    if {[$iterm isOutputSignal] && [llength [$net getITerms]] == 1} {
+      set inst [$iterm getInst]
+
+      # The stitch keeps its scan buffers from repair, which also stops their removal here.
+      $inst setDoNotTouch 0
+      odb::dbInst_destroy $inst
+    }
   }
   odb::dbNet_destroy $net
 }
