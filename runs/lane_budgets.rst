@@ -106,3 +106,16 @@ Between the first and the third flat run the top's own figures at a port
 moved by up to 30 ps, with the top's layout and not with the budgets. A set
 that holds each port to 10 ps is therefore not reached by repeating the
 loop. Crosstalk stays unchecked by the flow and the sign-off.
+
+Rebudget for the scan ports
+---------------------------
+
+``make signoff`` now holds every lane port's flat figures to its budget
+(``final_floorplan.rst``). That check found the scan ports over their
+budgets in ``shift`` and ``scan_en`` untimed, and the next layouts moved
+four minimums and ``seq_credit``'s maximum to within a few ps of theirs.
+The scan budgets now carry the top's own scan budget and the spine's delay
+(1,000 ps for ``scan_in`` and 940 ps for ``scan_en`` in ``func``, 4,500 ps
+for both in ``shift``), and the minimums of ``fill_valid``, ``fill_data``,
+``scan_out`` and ``seq_last`` and the maximum of ``seq_credit`` were widened
+by 20 to 40 ps. The final margins are in ``final_floorplan.rst``.

@@ -158,3 +158,33 @@ route and DRC from detailed route.
      - 0
      - 104,808 die
      - ``signoff_top.rst``
+   * - top, whole sign-off repeated (lane report partial)
+     - fded4dc
+     - sign-off
+     - +139.9
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 104,808 die
+     - ``signoff_top.rst``
+   * - lane, ``make signoff`` from a clean checkout
+     - ae13830
+     - GDS, sign-off PASS
+     - +27.8
+     - 0
+     - +8.7 (FF)
+     - 1 track
+     - 0
+     - 3,529 cells
+     - ``release.rst``
+   * - top, ``make signoff`` from a clean checkout
+     - ae13830
+     - GDS, sign-off PASS
+     - +126.0
+     - 0
+     - +11.7 (FF)
+     - 87 gcells by 1 or 2
+     - 0
+     - 3,485 cells
+     - ``release.rst``

@@ -1,0 +1,105 @@
+Release 1.0 run
+===============
+
+We cloned commit ae13830 into an empty folder, linked ``build/`` to an empty
+folder and ran ``make release SIGNOFF_FLAGS=--record``. That is ``make
+signoff`` (both levels from RTL to GDS, the sign-off command's whole run at
+each level with ``--record``, and every own script), followed by ``signoff
+run --release`` at both levels. The clone had no lock folder beside it, so
+the sign-off's ``lock`` check was N/A there. ``signoff lock`` passed in the
+working checkout on the same limits files.
+
+``make signoff`` took 52.6 minutes at 4 layout threads and 8 sign-off
+threads, 33 of them in the top's sign-off. Its layouts are byte for byte the
+ones of the working build (the lane's DEF and GDS hash alike).
+
+Verdicts
+--------
+
+::
+
+    SIGNOFF PASS ops_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ops_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+``record`` was N/A because the run wrote the figures to ``runs/signoff.csv``
+(committed with this record). Every own script in ``make signoff`` passed:
+
+::
+
+    SCAN SHIFT PASS: ops_lane, 4 chains of 1156, 1156, 1156, 1157 flops, 96 bits each, 26 s
+    VT MIX PASS: build/ops_lane/final/ops_lane.def: 1226 of 23838 cells SLVT (5.1%), limit 25%
+    HOLD BUFFERS PASS: build/ops_lane/final/ops_lane.def: 163.54 of 3529.28 um2 of standard cells (4.63%), limit 10%
+    PASS  SS global skew                              52.0 ps (at most 100)
+    PASS  SS insertion, port to any flop             367.8 ps (at most 595)
+    PASS  FF tap spread on the bar                     0.9 ps (at most 15)
+    PASS  FF global skew                              44.2 ps (at most 100)
+    setup failing endpoints 0   (flat timing, func and shift, SS and FF)
+    hold  failing endpoints 0   (flat timing, func and shift, SS and FF)
+    Percentage drop  : 0.42 % (VDD), 0.61 % (VSS)   (top grid, lanes loaded with 34.56 mW each)
+    SCAN SHIFT PASS: ops_top, 16 chains of 1439 to 1441 flops, 96 bits each, 177 s
+    VT MIX PASS: build/ops_top/final/ops_top.def: 187 of 22722 cells SLVT (0.8%), limit 25%
+    HOLD BUFFERS PASS: build/ops_top/final/ops_top.def: 252.47 of 3484.98 um2 of standard cells (7.24%), limit 10%
+    PASS  floorplan check, 0 failures   (finished lane and top)
+    BUDGET PASS 179 ports of 4 lanes in 4 tables
+    PIN TABLE PASS: doc/integration_pins.rst equals the table of build/ops_top/final/ops_top.def
+    ABSTRACT PASS: 559 signal pins reached, supplies VDD VSS on M9, obstructions M1 to M9
+    VIEW ARCS PASS: every one of the SS view's 278 inputs and 281 outputs has its arcs   (TT and FF alike)
+    VIEW COMPARE PASS: the SS view is within 5.0 ps of flat timing on 16 figures   (FF alike)
+    XPROP PASS: build/checks/xprop/run.log
+
+Each damaged input of the floorplan, budget, pin table and view checks
+failed as expected, with its own message.
+
+The drop of 0.42% and 0.61% is the grid script's own analysis, with every
+M9 strap end as a source. The sign-off's ``ir`` check, with the bump sites
+as sources, gave 1.40% at the top and 0.43% in the lane.
+
+Figures
+-------
+
+======================  ==============  ==============  ===================================
+Figure                  ``ops_lane``    ``ops_top``     Source
+======================  ==============  ==============  ===================================
+stage reached           GDS, sign-off   GDS, sign-off
+setup WNS, SS           +27.8 ps        +126.0 ps       sign-off ``slack``
+setup TNS               0               0               sign-off ``slack``
+hold, worst corner      +8.7 ps (FF)    +11.7 ps (FF)   sign-off ``slack``
+flat setup, hold in ps  +18.2 / +9.3    +126.0 / +12.6  flat timing, lane and spine classes
+global route overflow   1 track, 1      87 gcells over  flow reports, repaired
+                        gcell edge      by 1 or 2
+detailed route DRC      0               0               router; sign-off ``drc`` 0 markers
+die area                17,766.6 um2    104,808 um2     sign-off ``size``, goals met
+standard-cell area      3,529.3 um2     3,485.0 um2     sign-off
+cells                   19,449 logic    92,608 in all   sign-off ``size``, ``levels``
+power, workload         34.56 mW        169.9 mW        sign-off ``power``, estimate
+static IR drop          0.43%           1.40%           sign-off ``ir``
+coverage, lines         99.4%           99.1%           sign-off ``coverage``
+coverage, branches      98.4%           98.4%           sign-off ``coverage``
+mutants, all / control  86.7% / 80.0%   86.7% / 90.0%   sign-off ``mutants``
+======================  ==============  ==============  ===================================
+
+The top's global route left 87 gcells one or two tracks over capacity, and
+detailed routing resolved them with no violation. The lane's figures count
+its extra bench, which a release does not.
+
+Release bars
+------------
+
+``signoff run --release`` judges every check, with the bars of a release,
+and does not count an ``[[extra_bench]]``. At the lane that leaves the
+top-level testbench alone for coverage and mutants::
+
+    FAIL  mutants      1 of 2 items passed, 892 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL ops_lane (not signed off): 27 passed; failed: mutants; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Coverage passed at the lane without its bench (98.7% of lines and 97.7% of
+branches in ``function_mutants.rst``). The five survivors of the main draw
+are 8, 17, 23, 26 and 28. Four of them change no output that any input
+reaches, and 26 shows only at the lane's own ``seq_data`` pins while
+``seq_valid`` is low, which no port of the top shows
+(``function_mutants.rst``). The item stands in ``signoff/pending`` under a
+key of the project's own (``release:ops_lane:mutants:all``). A row under the
+check's own key would fail every ordinary run, in which the lane bench
+counts and the bar is met, so the release verdict stays FAIL and not OPEN.
