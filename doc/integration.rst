@@ -9,9 +9,11 @@ one reset (``rst_n``), the 256-bit ingress stream on the west edge, the
 on the south edge. The ports and their behaviour are specified in
 ``interface.rst``.
 
-Unless a row says otherwise, layout figures are from the top layout that
-the whole sign-off run judged (``runs/signoff_top.rst``, commit 137ead9),
-whose DEF is the hand-off ``build/ops_top/final/ops_top.def``.
+Layout figures are from the final layout of commit ae13830, whose DEF is
+the hand-off ``build/ops_top/final/ops_top.def``, and from flat timing and
+the clock report on that layout. Sign-off figures on this layout come from
+the release run (``runs/release.rst``). Where a figure is from an earlier
+layout, its row names the run.
 
 Outline and origin
 ------------------
@@ -90,7 +92,7 @@ vertical centerline, because a lane's current enters along its M6 straps
 and the worst drop was on the M6 run to the nearest M7 strap
 (``runs/top_grid_m7.rst``).
 
-The IR figures assume supply bumps of 16 um on a 25.2 um checkerboard,
+The IR analysis assumes supply bumps of 16 um on a 25.2 um checkerboard,
 centered on the die: 12 columns by 13 rows of sites, the first at (16.92,
 17.28) um, as the grid stage writes them. Counting columns and rows from 0
 there, a site whose column and row numbers add up to an even number is
@@ -101,19 +103,24 @@ strap (1,350 points for ``VDD`` and 1,341 for ``VSS``, listed in
 ``signoff/ops_top.toml``). A chip bump map that differs from these sites
 voids the figures below.
 
-========================  ===========  ==========================  ==================================
-Static IR drop            Share        Drop                        Run
-========================  ===========  ==========================  ==================================
-top                       2 %          VDD 1.25 %, VSS 1.40 %      ``runs/signoff_top.rst``
-lane                      1 %          0.43 % at the worst rail    lane sign-off, ``runs/signoff_closure.rst``
-both levels, worst rail   3 %          1.83 %                      ``runs/top_grid_m7.rst``
-========================  ===========  ==========================  ==================================
+The static drop of the final layout comes from the release run
+(``runs/release.rst``), with each lane loaded with the power of its own
+sign-off run.
 
-The worst points lie at the lane centers (8.77 mV at ``u_lane3``, 233.952,
-60.32 um, and 9.79 mV at ``u_lane2``, 77.088, 64.608 um). The top's
-sign-off gives 169.9 mW for the engine, in which each lane counts with the
-34.55 mW of its own run on the sustained workload (``runs/signoff.csv``).
-Both are estimates, because the SRAM power is.
+========================  ===========  ==========================  ==================================================
+Static IR drop            Share        Drop, worst rail            Run
+========================  ===========  ==========================  ==================================================
+top                       2 %          1.40 %                      top sign-off ``ir``, ``runs/release.rst``
+lane                      1 %          0.43 %                      lane sign-off ``ir``, ``runs/release.rst``
+both levels               3 %          1.83 %                      sum of the two above
+========================  ===========  ==========================  ==================================================
+
+The grid script's own analysis (``make top-ir``), which feeds every M9
+strap end, read 0.42 % on ``VDD`` and 0.61 % on ``VSS`` in the same run, so
+the bump sites above and not the grid set the figure. The same run gave
+169.9 mW for the engine, in which each lane counts with the 34.56 mW of its
+own run on the sustained workload (``runs/signoff.csv``). Both are
+estimates, because the SRAM power is.
 
 Routing layers
 --------------
@@ -161,41 +168,92 @@ trunk, bar and legs have double spacing. The constraints time ``clk`` with a
 ``BUFx4_ASAP7_75t_R`` driver at the pin, like every other input. There is no
 generated clock, and scan shift uses the same pin at 100 MHz.
 
-The figures below are from the flat clock report on both netlists with
-extracted parasitics (``make top-clock-report``, ``runs/top_clock_tree.rst``,
-commit 956d746), taken on the layout before the final one. The FF
-insertion, the earliest flop and the means midway between early and late
-come from the same run's ``clock_report.rpt`` and ``clock_insertion.tsv``.
-That report has not been recorded on the final layout.
+The figures below are from the flat clock report on both final netlists
+with extracted parasitics (``scripts/clock_report.tcl``, as
+``make top-clock-report`` runs it) on the final layout of commit ae13830.
+The earliest pin and the means come from the arrival table that the same
+run writes (``clock_insertion.tsv``), with early and late arrival of every
+clock pin at SS and FF. The counts include the 32 SRAM clock pins. The
+figures of earlier layouts are in ``runs/top_clock_tree.rst``.
 
 =========================================  ==========  ==========  ==========
 Clock figure, ps                           SS          FF          Target
 =========================================  ==========  ==========  ==========
-insertion, pin to the latest flop          374.0       236.9       595
-earliest flop, early arrival               273.5       178.2
-mean late arrival, spine flops             352.4       216.3
-mean late arrival, lane flops              326.7       212.4
-mean midway arrival, all 23,075 flops      307.6       198.6
-mean midway arrival, spine flops           327.1       201.8
-global skew                                54.2        30.0        100
-tap spread on the bar                      0.7         0.8         15
+insertion, pin to the latest clock pin     367.8       238.3       595
+earliest clock pin, early arrival          269.5       169.2
+mean late arrival, 4,547 spine pins        334.3       206.1
+mean late arrival, 18,528 lane pins        326.2       210.7
+mean midway arrival, all 23,075 pins       303.9       195.3
+mean midway arrival, spine pins            310.2       192.2
+global skew                                52.0        44.2        100
+tap spread on the bar                      0.9         0.9         15
+lane clock pin spread                      2.0         2.0         15
 =========================================  ==========  ==========  ==========
 
-The port budgets count from the mean arrival at the spine's registers,
-about 327 ps (SS) and 202 ps (FF) after the ``clk`` pin. For the chip's
-clock tree, a chip register that talks to the engine's ports is balanced
-against the engine when its clock arrives that much after the clock at the
-engine's ``clk`` pin.
+The port budgets count from the clock arrival at one spine register, which
+the constraints pick as the one nearest the mean of the top's registers. In
+the hand-off constraints this is ``u_egress.carry[12]$_DFFE_PP_/CLK``, whose
+midway arrival in the same run is 309.9 ps (SS) and 189.2 ps (FF) after the
+``clk`` pin. For the chip's clock tree, a chip register that talks to
+the engine's ports is balanced against the engine when its clock arrives
+that much after the clock at the engine's ``clk`` pin.
 
-The top's Liberty views (``make views``), one for each corner, are timing
-models of the routed top with its clock propagated, in the way the lane's
-views are made. They carry the insertion as two arcs on ``clk``, the
-shortest and the longest clock path from the pin to a register
-(``min_clock_tree_path`` and ``max_clock_tree_path``), each tabulated against
-the slew at the pin. Their setup, hold and clock-to-output arcs count from
-the ``clk`` pin, so the insertion is already inside them. The views leave
-the input drivers out, so the chip's own cells drive the pins. No run record
-gives the views' figures yet.
+Liberty views
+~~~~~~~~~~~~~
+
+The top's Liberty views (``make views``, ``ops_top_SS.lib``,
+``ops_top_TT.lib`` and ``ops_top_FF.lib``) are timing models of the routed
+top with its clock propagated, one for each corner, written from the final
+database in the way the lane's views are made. Their setup, hold and
+clock-to-output arcs count from the ``clk`` pin, so the insertion is already
+inside them and must not be added as latency. The views leave the input
+drivers out, so the chip's own cells drive the pins.
+
+The setup and hold arcs carry the constraints' 5% OCV derate. The
+clock-to-output arcs and the clock tree arcs are nominal. The reading
+design must apply its own 5% derate to cell delays, as the top's
+constraints do for the lane views, and the library's comment says so.
+
+``clk`` carries the insertion as two arcs, the shortest and the longest
+clock path from the pin to a register, the lanes' registers and SRAMs
+included (``min_clock_tree_path`` and ``max_clock_tree_path``). Each is
+tabulated against the slew at the pin. At 0 ps slew the rising edge reads:
+
+======  ========================  ========================
+Corner  Shortest path, ps         Longest path, ps
+======  ========================  ========================
+SS      274.5                     339.2
+TT      213.8                     264.8
+FF      173.9                     221.9
+======  ========================  ========================
+
+``make views-compare`` times the views in a wrapper with a ``BUFx4`` at
+``clk`` and the 5% derate on cell delays, against flat timing of the final
+layout (``runs/top_views.rst``). The clock range agrees within 0.6 ps:
+
+======  ====================  ====================
+Corner  View, ps              Flat, ps
+======  ====================  ====================
+SS      270.1 to 367.7        269.5 to 367.8
+FF      169.5 to 238.2        169.2 to 238.3
+======  ====================  ====================
+
+Without the derate the SS view gives 284.0 to 350.5 ps, 14.5 ps too late
+at the early end and 17.3 ps too early at the late end, and its outputs
+come out 25 to 33 ps optimistic.
+
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
+
+The constraints handed off with the views (``ops_top_func.sdc`` and
+``ops_top_shift.sdc``, and the lane's pair) are written by
+``flow/common/hand_off_sdc.tcl`` from the finished database. The mode's
+constraints are read on the database with the SS libraries and written out
+again. Each budget then stands as a plain input or output delay from the
+reference pin above, with the clock, uncertainty, derates, driving cell,
+loads, case analysis and the ``rst_n`` bound, and the files need no script
+of ours. The reference pin was picked at SS, so at FF the budgets count from
+that register's own arrival, 3 ps before the spine's mean.
 
 Port budgets
 ------------
@@ -223,10 +281,11 @@ and must not change before it, and an output leaves the outside 550 ps
 before the next edge and holds until the mean edge. Every input is timed
 with a ``BUFx4_ASAP7_75t_R`` driver and every output with a 5 fF load, so a
 weaker driver or a heavier load takes from the outside's share. The 4,000 ps
-of shift mode are 40% of the 10 ns period. The whole top sign-off meets
-these budgets with +139.9 ps of setup slack at SS and +11.8 ps of hold slack
-over all paths (``runs/signoff_top.rst``). In a chip built on the Liberty
-views, the views' arcs replace these budgets.
+of shift mode are 40% of the 10 ns period. In flat timing of the final layout
+(``make top-flat-timing``, functional mode) the paths from and to the top's
+ports keep +169.4 ps of setup slack at SS and +62.4 ps (SS) and +24.2 ps
+(FF) of hold slack. The sign-off's figures are in ``runs/release.rst``. In a
+chip built on the Liberty views, the views' arcs replace these budgets.
 
 Reset
 -----
@@ -271,11 +330,13 @@ flops are not in any chain. Shift runs at 100 MHz (``clk`` at 10 ns) with
 ``scan_en`` at 1, which also opens every clock gate. ``scan_en`` is at 0 in
 functional mode.
 
-The chain lengths and polarities come from the scan shift check on the final
-top (``make check-scan-top``), which shifted 96 bits through every chain and
-which ``runs/signoff_closure.rst`` records as passing. It holds ``rst_n`` and
-every functional input unknown during the shift, so a shift does not depend
-on them.
+The chain lengths and polarities below come from the chain trace of the
+scan shift check (``scripts/scan_shift/scan_shift.py``) on the final
+netlists of both levels, without its simulation. The lane chains hold 1,156
+flops each, and lane chain 3 holds 1,157. The shift itself on this layout
+(``make check-scan-top``, 96 bits through every chain) is the release run's
+(``runs/release.rst``). The check holds ``rst_n`` and every functional
+input unknown during the shift, so a shift does not depend on them.
 
 =====  ========  ==========  ==========  ===========  ========
 Chain  Lane      Lane chain  Flops       Spine flops  Inverted
@@ -300,8 +361,10 @@ Chain  Lane      Lane chain  Flops       Spine flops  Inverted
 
 A chain marked inverted returns the complement of the bit shifted in. The
 longest chain needs 1,441 shift cycles, 14.4 us at 100 MHz. Neither mode
-times a change of ``scan_en``, because both hold it constant, so the test
-controller must let it settle before the next active clock edge. There is
+times a change of ``scan_en`` through to the registers, because both hold it
+constant, so the test controller must let it settle before the next active
+clock edge. Flat timing reads its arrival at each lane pin with the case
+analysis taken off and holds it to the lane's budget (below). There is
 no capture mode of its own. A capture at 800 MHz is timed only as
 functional mode.
 
@@ -312,43 +375,54 @@ The lane is hardened once and placed four times, mirrored about both axes
 (table under Outline and origin), with its port edge on the arm. Its port
 budgets are one set for all four placements, counted from the mean clock
 arrival at the lane's registers. Flat timing across both levels set them
-(``runs/lane_budgets.rst``), and ``constraints/ops_lane_func.sdc`` and
-``signoff/ops_lane.toml`` carry them.
+(``runs/lane_budgets.rst``). The scan budgets, ``seq_credit``'s maximum
+and four minimums were then widened from flat timing of the layouts before
+the final one (``runs/final_floorplan.rst``). ``signoff/ops_lane.toml`` and
+the lane's two constraint files (``constraints/ops_lane_func.sdc``,
+``constraints/ops_lane_shift.sdc``) carry them.
 
-===============  =====  ========  ========
-Port             Dir    Max, ps   Min, ps
-===============  =====  ========  ========
-``fill_valid``   in     750       50
-``fill_data``    in     750       30
-``seq_credit``   in     270       30
-``ring_in``      in     310       20
-``rst_n``        in     750       30
-``scan_en``      in     750       50
-``scan_in``      in     910       50
-``fill_credit``  out    190       -20
-``seq_valid``    out    750       -20
-``seq_data``     out    750       -60
-``seq_bytes``    out    120       -50
-``seq_last``     out    750       -50
-``ring_out``     out    750       -10
-``scan_out``     out    750       -50
-===============  =====  ========  ========
+``make check-port-budgets`` holds the four flat port tables of the final
+layout (both modes at SS and FF) to these budgets, and every figure of every
+lane lies inside (``BUDGET PASS 179 ports of 4 lanes in 4 tables``). The
+margin is how far the worst figure over the four lanes stays inside its
+budget, in functional mode.
 
-Shift mode keeps the minimums and raises every maximum to 4,000 ps. In the
-flat run on these budgets every port of every lane stayed inside its budget
-at SS and FF, in all four placements, and no flat path failed in either
-mode (``runs/lane_budgets.rst``). Six figures lie within 10 ps of their
-budget (``fill_data``, ``seq_credit``, ``scan_in``, ``seq_valid``,
-``seq_bytes``, ``seq_last``). The budgets hold only for these four
-placements. A lane placed anywhere else must be timed flat again.
+===============  =====  =======  ============  =============  ==============  ==============
+Port             Dir    Min, ps  Func max, ps  Shift max, ps  Min margin, ps  Max margin, ps
+                                                              SS / FF         SS / FF
+===============  =====  =======  ============  =============  ==============  ==============
+``fill_valid``   in     30       750           4,000          117.6 / 35.9    467.0 / 621.3
+``fill_data``    in     10       750           4,000          85.1 / 31.3     534.3 / 646.8
+``seq_credit``   in     30       310           4,000          77.2 / 5.3      75.8 / 209.7
+``ring_in``      in     20       310           4,000          60.8 / 10.0     47.8 / 186.5
+``rst_n``        in     30       750           4,000          83.5 / 15.6     498.8 / 639.3
+``scan_en``      in     30       940           4,500          101.8 / 45.7    91.8 / 198.4
+``scan_in``      in     50       1,000         4,500          87.3 / 18.4     77.9 / 242.9
+``fill_credit``  out    -20      190           4,000          30.3 / 24.5     106.5 / 140.0
+``seq_valid``    out    -20      750           4,000          15.5 / 14.3     605.1 / 673.1
+``seq_data``     out    -60      750           4,000          17.4 / 34.3     600.1 / 670.0
+``seq_bytes``    out    -50      120           4,000          13.0 / 30.1     26.3 / 67.3
+``seq_last``     out    -70      750           4,000          27.1 / 44.9     710.3 / 721.5
+``ring_out``     out    -10      750           4,000          18.9 / 20.5     559.2 / 649.0
+``scan_out``     out    -70      750           4,000          40.3 / 55.6     490.7 / 613.9
+===============  =====  =======  ============  =============  ==============  ==============
+
+Shift mode keeps the minimums, and their flat figures are the same as in
+functional mode. Its maximums leave more than 3,700 ps to every port but
+the scan inputs, where ``scan_en`` keeps 251.8 ps and ``scan_in`` 177.9 ps
+at SS (358.4 and 342.9 ps at FF). The tightest figures are the minimums of
+``seq_credit`` (5.3 ps) and ``ring_in`` (10.0 ps) at FF. No flat path fails
+in either mode (``make top-flat-timing``). The budgets hold only for these four placements. A lane
+placed anywhere else must be timed flat again.
 
 Estimates and what was not checked
 ----------------------------------
 
-The top is not signed off. Its whole run passed every check on its own
-terms but ended SIGNOFF FAIL on three pending rows that no longer covered a
-failure, and it must be repeated to give its verdict
-(``runs/signoff_top.rst``). The lane is signed off.
+The verdict on the final layout of commit ae13830, for both levels, is the
+release run's (``runs/release.rst``). The earlier whole runs were made on
+earlier layouts (``runs/signoff_closure.rst`` for the lane,
+``runs/signoff_top.rst`` for the top), and their figures stand here only
+where a row names them.
 
 These figures rest on estimates:
 
@@ -361,10 +435,9 @@ These figures rest on estimates:
 
 These were not checked, or only in part:
 
-* DRC ran on a sample of windows, 218 of the top's 1,088 and 39 of the
-  lane's 195 (``runs/signoff_top.rst``, ``runs/lane_v1_spacing.rst``). In the
-  top's run, 165,371 markers in 15 rules that stock blocks break too were
-  not judged.
+* DRC runs on a sample of windows, 218 of the top's 1,088 and 39 of the
+  lane's 195 (``runs/release.rst``). Markers of the rules that stock blocks break too
+  are counted apart and not judged.
 * The kit has no LVS deck. LVS traced the GDS's metal and vias to the cells'
   pins and extracted no device. The SRAMs are black boxes without layout,
   taken as their LEF pins, and the top traced the lanes to their pins only.
@@ -375,9 +448,12 @@ These were not checked, or only in part:
   dynamic drop was analysed. On an earlier grid with the same bumps,
   ``make top-ir`` read 0.52 % on VDD where the sign-off read 1.88 %, and the
   cause is not known (``runs/top_route.rst``). The figures above are the
-  sign-off's.
+  sign-off's, on earlier layouts.
 * Equivalence and the RTL comparison ran with ``scan_en`` at 0 and did not
   compare the ``scan_out`` ports. The crossing check did not search shift
   mode.
 * Fanout is limited neither by the Liberty nor by the SDC.
-* The clock figures above are from the layout before the final one.
+* The static drop, the power and the scan shift simulation were not run on
+  the final layout for this document. They are the release run's.
+* The hand-off constraints were written but not timed against the views or
+  flat timing. Only the views themselves were compared.
