@@ -103,3 +103,25 @@ reaches, and 26 shows only at the lane's own ``seq_data`` pins while
 key of the project's own (``release:ops_lane:mutants:all``). A row under the
 check's own key would fail every ordinary run, in which the lane bench
 counts and the bar is met, so the release verdict stays FAIL and not OPEN.
+
+At the top every check of its own passed at the release bars, mutants
+included (26 of 30 and 18 of 20 from the top-level testbench). Its
+``levels`` check reads the lane's newest report, which is the lane's
+release run, and fails with it::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail ops_lane: build/signoff/lane_release/report.json says FAIL
+    SIGNOFF FAIL ops_top (not signed off): 28 passed; failed: levels; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Release 1.0 is therefore not signed off, on the one lane item above. The
+whole ``make release`` took 106 minutes.
+
+CI
+--
+
+One uninterrupted ``bash .ci/run`` on commit bad175d, in a fresh clone with
+no lock folder and an empty ``HOME``, passed in 21 minutes 23 seconds
+(``6 passed, 0 failed``), while the top's release run took 8 of the 15
+cores beside it. An earlier run beside the top's ``make signoff`` took
+17 minutes 35 seconds and failed in ``lane-ci``: the equivalence copy could
+not remove the scan buffers that the stitch now keeps, which 2b85ed8 mends.
