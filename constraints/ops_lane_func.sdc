@@ -36,7 +36,7 @@ set_input_delay {*}$outside -min 30 [get_ports fill_valid]
 set_input_delay {*}$outside -max 750 [get_ports {fill_data[*]}]
 set_input_delay {*}$outside -min 10 [get_ports {fill_data[*]}]
 set_output_delay {*}$outside -max 190 [get_ports fill_credit]
-set_output_delay {*}$outside -min -20 [get_ports fill_credit]
+set_output_delay {*}$outside -min -40 [get_ports fill_credit]
 
 # Sequence link
 # A negative minimum asks the lane to hold the output that long after its mean clock edge.
@@ -63,10 +63,12 @@ set_input_delay {*}$outside -min 30 [get_ports rst_n]
 
 # Scan
 # A lane's scan_in and scan_en come from the top's own scan ports, whose input delay is 600 ps,
-# through the spine.
-set_input_delay {*}$outside -max 940 [get_ports scan_en]
+# through the spine. The case analysis above holds scan_en, and its tree in the spine is built for
+# slew and load alone because it switches only at the shift clock, so its maximum here is the
+# spine's delay read from flat timing.
+set_input_delay {*}$outside -max 1800 [get_ports scan_en]
 set_input_delay {*}$outside -min 30 [get_ports scan_en]
 set_input_delay {*}$outside -max 1000 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 50 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 30 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 750 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min -70 [get_ports {scan_out[*]}]

@@ -4,8 +4,9 @@ set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # MODE
-# Shift mode holds the shift enable high, which also opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# The shift enable falls after the last shift pulse and rises after the capture pulse, so it is
+# timed here as an input at the shift clock, into every scan flop's enable and every clock gate's
+# test pin. It has no case analysis in this mode.
 
 # VARIATION
 set_timing_derate -early 0.95 -cell_delay
@@ -39,7 +40,7 @@ set_input_delay {*}$outside -min 30 [get_ports fill_valid]
 set_input_delay {*}$outside -max 4000 [get_ports {fill_data[*]}]
 set_input_delay {*}$outside -min 10 [get_ports {fill_data[*]}]
 set_output_delay {*}$outside -max 4000 [get_ports fill_credit]
-set_output_delay {*}$outside -min -20 [get_ports fill_credit]
+set_output_delay {*}$outside -min -40 [get_ports fill_credit]
 
 # Sequence link
 set_output_delay {*}$outside -max 4000 [get_ports seq_valid]
@@ -64,9 +65,9 @@ set_input_delay {*}$outside -max 4000 [get_ports rst_n]
 set_input_delay {*}$outside -min 30 [get_ports rst_n]
 
 # Scan
-set_input_delay {*}$outside -max 4500 [get_ports scan_en]
+set_input_delay {*}$outside -max 5200 [get_ports scan_en]
 set_input_delay {*}$outside -min 30 [get_ports scan_en]
 set_input_delay {*}$outside -max 4500 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 50 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 30 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min -70 [get_ports {scan_out[*]}]

@@ -4,8 +4,9 @@ set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # MODE
-# Shift mode holds the shift enable high, which also opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# The shift enable falls after the last shift pulse and rises after the capture pulse, so it is
+# timed here as an input at the shift clock, into every scan flop's enable and every clock gate's
+# test pin. It has no case analysis in this mode.
 
 # VARIATION
 set_timing_derate -early 0.95 -cell_delay

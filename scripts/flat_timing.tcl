@@ -65,6 +65,55 @@ foreach check {max min} {
 }
 close $file
 
+# SCAN ENABLE
+# Shift mode times scan_en from its port into every scan flop and every clock gate's test pin.
+# Worst path into each level's flops and gates, then the worst setup and hold paths in full.
+if {$mode eq "shift"} {
+  set scan_enable [get_ports scan_en]
+  set clock_gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+  set file [open $reports/flat_$tag.rpt a]
+  set detail [open $reports/scan_enable_$tag.rpt w]
+  puts $detail "$mode $corner: worst scan_en path into each level's scan flops and clock gates, ps"
+  foreach check {max min} {
+    set name [expr {$check eq "max" ? "setup" : "hold"}]
+    set worst {}
+    foreach level $levels {
+      set flops [lmap cell $registers($level) {
+        expr {[string match ICG* [get_property $cell ref_name]] ? [continue] : $cell}
+      }]
+      set gates [lmap cell $clock_gates {
+        set cell_name [get_full_name $cell]
+        set inside [expr {$level eq "top" ? [lsearch -glob -inline $lanes [lindex [split $cell_name /] 0]] eq "" \
+                                          : [string match $level/* $cell_name]}]
+        expr {$inside ? $cell : [continue]}
+      }]
+      foreach {kind cells} [list flops $flops gates $gates] {
+        if {![llength $cells]} continue
+        set found [worst_path $check -from $scan_enable -to $cells]
+        if {![llength $found]} {
+          puts $detail [format "%-5s %-8s %-6s no paths" $name $level $kind]
+          continue
+        }
+        lassign $found slack start end
+        puts $detail [format "%-5s %-8s %-6s %8.1f  %s" $name $level $kind $slack $end]
+        if {![llength $worst] || $slack < [lindex $worst 0]} { set worst $found }
+      }
+    }
+    if {![llength $worst]} { error "no scan_en paths in shift mode" }
+    lassign $worst slack start end
+    puts $file [format "%-5s %-14s %8.1f  %s -> %s" $name scan_enable $slack $start $end]
+  }
+  close $file
+  puts $detail ""
+  foreach check {max min} {
+    with_output_to_variable text {
+      report_checks -path_delay $check -from $scan_enable -format full_clock_expanded -fields {fanout cap slew} -digits 1
+    }
+    puts $detail $text
+  }
+  close $detail
+}
+
 # LANE PORTS
 # For every port of every lane, the delay that the outside takes, counted from the mean clock
 # arrival at that lane's registers as the lane's own constraints count it: input arrival less
@@ -118,9 +167,9 @@ foreach lane $lanes {
   }
 }
 
-# Both modes hold the shift enable by case analysis, so it has no arrival there. It is read
-# with the case analysis taken off, last, so that no other figure sees the change.
-unset_case_analysis [get_ports scan_en]
+# The functional mode holds the shift enable by case analysis, so it has no arrival there. It is
+# read with the case analysis taken off, last, so that no other figure sees the change.
+if {$mode eq "func"} { unset_case_analysis [get_ports scan_en] }
 foreach lane $lanes {
   set row [port_figures $lane scan_en $lane_mean($lane)]
   if {$row ne ""} { puts $table $row }

@@ -40,7 +40,7 @@ input_ns = [0.01, 0.75]
 [[timing.port]]
 name = "fill_credit"
 modes = ["func"]
-output_ns = [-0.02, 0.19]
+output_ns = [-0.04, 0.19]
 
 [[timing.port]]
 name = "seq_valid"
@@ -83,16 +83,17 @@ modes = ["func"]
 input_ns = [0.03, 0.75]
 
 # The scan inputs come from the top's own scan ports through the spine, so they carry the top's
-# input delay and the spine's wires and buffers.
+# input delay and the spine's wires and buffers. The spine builds scan_en's tree for slew and load
+# alone, because it switches only at the shift clock.
 [[timing.port]]
 name = "scan_en"
 modes = ["func"]
-input_ns = [0.03, 0.94]
+input_ns = [0.03, 1.8]
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.05, 1.0]
+input_ns = [0.03, 1.0]
 
 [[timing.port]]
 name = "scan_out*"
@@ -120,7 +121,7 @@ input_ns = [0.01, 4.0]
 [[timing.port]]
 name = "fill_credit"
 modes = ["shift"]
-output_ns = [-0.02, 4.0]
+output_ns = [-0.04, 4.0]
 
 [[timing.port]]
 name = "seq_valid"
@@ -165,12 +166,12 @@ input_ns = [0.03, 4.0]
 [[timing.port]]
 name = "scan_en"
 modes = ["shift"]
-input_ns = [0.03, 4.5]
+input_ns = [0.03, 5.2]
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [0.05, 4.5]
+input_ns = [0.03, 4.5]
 
 [[timing.port]]
 name = "scan_out*"

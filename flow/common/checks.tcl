@@ -11,6 +11,15 @@ proc flow_strict_queries {} {
   }
 }
 
+# The layout leaves the shift enable free, so that repair also sees the scan paths for hold. Its
+# setup paths are dropped, because it switches only between shift and capture at the 100 MHz shift
+# clock, where the shift mode times them. Timed at the functional clock, they only drew fast
+# buffers into its tree. A timing view keeps them, so that the top sees the enable's arcs.
+proc flow_free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  if {![info exists ::ideal_port_drivers]} { set_false_path -setup -from [get_ports scan_en] }
+}
+
 # Every endpoint timed, every register clocked, no loop.
 proc flow_check_constraints {report} {
   with_output_to_variable text { check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks }

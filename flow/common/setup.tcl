@@ -31,9 +31,7 @@ if {$block ne "NULL" && [odb::dbBoolProperty_find $block clock_tree_built] ne "N
 # CONSTRAINTS
 flow_strict_queries
 read_sdc $sdc_file
-
-# The layout leaves the shift enable free, so that repair also sees the scan paths for hold.
-unset_case_analysis [get_ports scan_en]
+flow_free_scan_enable
 
 # PARASITICS
 source $platform_dir/setRC.tcl

@@ -83,7 +83,7 @@ detailed_placement
 odb::dbBoolProperty_create $block clock_tree_built 1
 set ::clock_tree_built 1
 read_sdc $sdc_file
-unset_case_analysis [get_ports scan_en]
+flow_free_scan_enable
 estimate_parasitics -placement
 
 # TREE REPORTS

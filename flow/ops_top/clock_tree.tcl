@@ -341,7 +341,7 @@ estimate_parasitics -placement
 # REPORTS
 set ::clock_tree_built 1
 read_sdc $sdc_file
-unset_case_analysis [get_ports scan_en]
+flow_free_scan_enable
 set_propagated_clock [all_clocks]
 report_clock_skew -digits 1 > $reports/cts_skew.rpt
 report_corner_slack $reports/cts_slack.rpt

@@ -17,7 +17,7 @@ set early_inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
 set_input_delay {*}[at_mean_arrival clk] -min -15 $early_inputs
 repair_timing -hold -hold_margin 5
 read_sdc $sdc_file
-unset_case_analysis [get_ports scan_en]
+flow_free_scan_enable
 set_propagated_clock [all_clocks]
 detailed_placement
 check_placement

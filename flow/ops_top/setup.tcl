@@ -40,9 +40,7 @@ flow_strict_queries
 if {[$block findInst clock_root] ne "NULL"} { set ::clock_tree_built 1 }
 read_sdc $sdc_file
 if {[info exists ::clock_tree_built]} { set_propagated_clock [all_clocks] }
-
-# The layout leaves the shift enable free, so that repair also sees the scan paths for hold.
-unset_case_analysis [get_ports scan_en]
+flow_free_scan_enable
 
 # PARASITICS
 source $platform_dir/setRC.tcl
