@@ -66,7 +66,7 @@ set_input_delay {*}$outside -min 30 [get_ports rst_n]
 # through the spine. The case analysis above holds scan_en, and its tree in the spine is built for
 # slew and load alone because it switches only at the shift clock, so its maximum here is the
 # spine's delay read from flat timing.
-set_input_delay {*}$outside -max 1800 [get_ports scan_en]
+set_input_delay {*}$outside -max 1150 [get_ports scan_en]
 set_input_delay {*}$outside -min 30 [get_ports scan_en]
 set_input_delay {*}$outside -max 1000 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 30 [get_ports {scan_in[*]}]

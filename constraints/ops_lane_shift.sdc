@@ -65,7 +65,7 @@ set_input_delay {*}$outside -max 4000 [get_ports rst_n]
 set_input_delay {*}$outside -min 30 [get_ports rst_n]
 
 # Scan
-set_input_delay {*}$outside -max 5200 [get_ports scan_en]
+set_input_delay {*}$outside -max 4500 [get_ports scan_en]
 set_input_delay {*}$outside -min 30 [get_ports scan_en]
 set_input_delay {*}$outside -max 4500 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 30 [get_ports {scan_in[*]}]

@@ -48,7 +48,8 @@ hold   FF      +57.1      ``u_merge.seq_data_q[10]`` (SE)
 The lane's own shift timing on that layout gave +5.209 ns (SS) and
 +5.314 ns (FF) of setup to ``u_emit.lit_addr[2]`` (SE), with the lane's
 4,500 ps budget. These figures were read in a working tree on 60263a3, and
-its report files were not kept.
+its report files were not kept. The tree figures come from the same walk
+as ``make scan-enable-tree`` (``scripts/scan_enable_tree.tcl``).
 
 Fix
 ---
@@ -64,38 +65,50 @@ levels and in flat timing, with no exception, so every path that the layout
 drops is checked there.
 
 Without the setup paths the tree is built by repair for slew and load. It
-is slower and uses no fast cells, and it reaches the lane pins later than
-the lane's budget for ``scan_en`` allowed (up to 1,643.5 ps in ``func`` and
-5,043.5 ps in ``shift`` at SS, against 940 and 4,500). The new lane layout
-also moved two minimums by a few ps past their budgets (``fill_credit``
-output minimum -22.4 ps at SS, ``scan_in`` input minimum 47.5 ps at FF). We
-rebudgeted these ports from the flat figures, with room for the next
-layout, as the other lane budgets were (``runs/final_floorplan.rst``):
+uses no fast cells, but in the first run on these changes it was a chain,
+and the lanes hung on it in series with the spine's flops. ``scan_en``
+reached the lane pins up to 1,643.5 ps after the mean clock in ``func`` and
+5,043.5 ps in ``shift`` at SS, against the lane budgets of 940 and 4,500 ps,
+and the spine's tree had grown to 363 buffers, 21 deep. The top's global
+placement step now splits the net behind the port buffer
+(``flow/ops_top/global_place.tcl``). Two kept buffers beside the port buffer
+drive the four lane pins and the spine's 4,546 pins on separate nets, so
+repair builds the spine's tree apart and the lanes' branch stays short.
+
+The new lane layout also moved two minimums by a few ps past their budgets
+(``fill_credit`` output minimum -22.4 ps at SS, ``scan_in`` input minimum
+47.5 ps at FF), and the spine's path to the lanes stayed longer than the
+functional budget of ``scan_en``. We rebudgeted these from the flat figures,
+with room for the next layout, as the other lane budgets were
+(``runs/final_floorplan.rst``). The shift budget of ``scan_en`` stays at
+4,500 ps.
 
 =========================  ===========  ===========
 Lane budget, ps            Before       After
 =========================  ===========  ===========
-``scan_en`` func max       940          1,800
-``scan_en`` shift max      4,500        5,200
+``scan_en`` func max       940          1,150
+``scan_en`` shift max      4,500        4,500
 ``scan_in`` min            50           30
 ``fill_credit`` min        -20          -40
 =========================  ===========  ===========
 
 The functional maximum of ``scan_en`` times nothing at either level, since
 that mode holds it by case analysis. It is kept as the spine's delay so that
-the lane's budgets stay one set read from flat timing.
+the lane's budgets stay one set read from flat timing. The lane's layout
+does not read it either, because its setup paths are dropped. Rebuilt with
+940 and with 1,150 ps, the lane's DEF and timing views came out the same.
 
 After
 -----
 
-The figures come from the layouts of 6b983c5, rebuilt from a clean build
-folder. Its tree:
+The figures come from the layouts of the commit that adds the split, rebuilt
+from a clean build folder. The tree (``make scan-enable-tree``):
 
 =====  ========  =====  =====  ====  ====  ====
 Level  Buffers   Sinks  Depth  SLVT  LVT   RVT
 =====  ========  =====  =====  ====  ====  ====
 lane   306       4,630  15     0     1     305
-top    363       4,550  21     29    12    322
+top    331       4,550  17     23    12    296
 =====  ========  =====  =====  ====  ====  ====
 
 The lane's tree now counts inverters too, since repair built it with them.
@@ -104,34 +117,37 @@ Flat timing in shift mode (``make top-flat-timing``):
 =====  ======  =========  ==================================================
 Check  Corner  Slack      Endpoint
 =====  ======  =========  ==================================================
-setup  SS      +3,568.9   ``u_lane3/u_match.ahead[0][34]`` (SE)
-setup  FF      +4,788.5   ``u_lane3/u_match.ahead[0][34]`` (SE)
-hold   SS      +169.6     ``lane_rst_n[2]`` (SE)
-hold   FF      +80.8      ``lane_rst_n[2]`` (SE)
+setup  SS      +4,107.9   ``u_lane0/u_match.ahead[0][34]`` (SE)
+setup  FF      +5,049.8   ``u_lane0/u_match.ahead[0][34]`` (SE)
+hold   SS      +142.0     ``u_dispatch.hold_data[56]`` (SE)
+hold   FF      +64.1      ``u_dispatch.hold_data[56]`` (SE)
 =====  ======  =========  ==================================================
 
 From ``scan_enable_shift_SS.rpt``, worst paths by level::
 
-    setup u_lane3  flops    3568.9  u_lane3/u_match.ahead[0][34]$_DFFE_PP_/SE
-    setup u_lane3  gates    4403.3  u_lane3/u_trace.u_gate.u_icg/SE
-    setup top      flops    4301.9  u_egress.out_data[26]$_DFFE_PP_/SE
-    setup top      gates    4300.4  u_egress.u_clock_gate.u_icg/SE
-    hold  u_lane2  flops     342.9  u_lane2/u_hash.r1_bucket[0]$_DFF_P_/SE
-    hold  top      flops     169.6  lane_rst_n[2]$_DFF_P_/SE
+    setup u_lane0  flops    4107.9  u_lane0/u_match.ahead[0][34]$_DFFE_PP_/SE
+    setup u_lane0  gates    4942.2  u_lane0/u_trace.u_gate.u_icg/SE
+    setup top      flops    4537.2  u_egress.out_data[141]$_DFFE_PP_/SE
+    setup top      gates    4504.4  u_egress.u_clock_gate.u_icg/SE
+    hold  u_lane3  flops     327.2  u_lane3/u_hash.r1_bucket[0]$_DFF_P_/SE
+    hold  top      flops     142.0  u_dispatch.hold_data[56]$_DFFE_PP_/SE
 
+The path to the lanes now runs through seven buffers in the spine
+(486 ps from the port to ``u_lane0/input83`` at SS) and fifteen in the lane.
 The sign-off's own timing (``--only
 slack,electrical,clocks,sdc,constrained,exceptions``) passed at both levels.
-In shift mode the lane's worst ``scan_en`` setup is +3.388 ns (SS) and
-+4.082 ns (FF) to ``u_match.ahead[0][34]`` (SE), and its worst hold +119.1 ps
-(SS) and +62.7 ps (FF) to ``u_hash.r1_bucket[0]`` (SE). The top, timed with
-the lanes' views, gives +3.577 ns (SS) and +4.795 ns (FF) of setup at
-``u_lane3/scan_en`` and +78.7 ps of hold at FF. ``make check-port-budgets``
-passed (``BUDGET PASS 179 ports of 4 lanes in 4 tables``).
+In shift mode the lane's worst ``scan_en`` setup is +4.088 ns (SS) and
++4.782 ns (FF) to ``u_match.ahead[0][34]`` (SE), and its worst hold
++119.1 ps (SS) and +62.7 ps (FF) to ``u_hash.r1_bucket[0]`` (SE). The top,
+timed with the lanes' views, gives +4.098 ns (SS) and +5.048 ns (FF) of
+setup at ``u_lane0/scan_en`` and +64.0 ps of hold at FF.
+``make check-port-budgets`` passed (``BUDGET PASS 179 ports of 4 lanes in 4
+tables``), with ``scan_en`` 43.2 ps inside its shift budget at SS.
 
 Freed of the scan enable, the lane closed with more room:
 
 ===============================  ==========  ==========
-Lane figure                      60263a3     6b983c5
+Lane figure                      60263a3     after
 ===============================  ==========  ==========
 cells                            23,838      22,933
 SLVT cells                       1,226       280
@@ -144,10 +160,10 @@ flat setup, inside a lane, ps    +18.2       +107.8
 Open
 ----
 
-* The spine's tree is still a chain that repair built, 21 stages deep with
-  29 SLVT buffers, and it grew by 109 buffers. Its path from the port to the
-  lanes takes about 1 ns, which is why the lane's ``scan_en`` budgets grew.
-  A tree with a trunk to the four lanes would be shorter. It was not tried.
+* Both trees are built by repair for slew and load, and each is a chain of
+  long branches (15 deep in the lane, 17 in the spine). The lane's takes
+  about 1.3 ns from its pin. That is far inside the shift period, but a
+  balanced tree would be shorter. The spine's still holds 23 SLVT buffers.
 * Capture is timed only as functional mode, with ``scan_en`` at 0, so an
   at-speed capture that changes ``scan_en`` between 800 MHz pulses is not
   timed.

@@ -88,7 +88,7 @@ input_ns = [0.03, 0.75]
 [[timing.port]]
 name = "scan_en"
 modes = ["func"]
-input_ns = [0.03, 1.8]
+input_ns = [0.03, 1.15]
 
 [[timing.port]]
 name = "scan_in*"
@@ -166,7 +166,7 @@ input_ns = [0.03, 4.0]
 [[timing.port]]
 name = "scan_en"
 modes = ["shift"]
-input_ns = [0.03, 5.2]
+input_ns = [0.03, 4.5]
 
 [[timing.port]]
 name = "scan_in*"

@@ -231,3 +231,18 @@ ci: top-ci
 
 clean-top:
 	rm -rf $(TOP)
+
+# SCAN ENABLE TREE
+# The buffers and inverters of scan_en at each level of the finished layout.
+define scan_enable_tree
+$(FLAT)/scan_enable_tree_$(1).rpt: $(2) scripts/scan_enable_tree.tcl
+	@mkdir -p $$(@D)
+	@$$(call place_and_route,$(1),scripts/scan_enable_tree.tcl,$(2),$$@,$(FLAT)/scan_enable_tree_$(1).log) \
+	  || { tail -20 $(FLAT)/scan_enable_tree_$(1).log; exit 1; }
+endef
+$(eval $(call scan_enable_tree,ops_lane,$(LANE_FINAL)/ops_lane.odb))
+$(eval $(call scan_enable_tree,ops_top,$(TOP_FINAL)/ops_top.odb))
+
+.PHONY: scan-enable-tree
+scan-enable-tree: $(FLAT)/scan_enable_tree_ops_lane.rpt $(FLAT)/scan_enable_tree_ops_top.rpt
+	@cat $^
