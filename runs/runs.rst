@@ -188,3 +188,23 @@ route and DRC from detailed route.
      - 0
      - 3,485 cells
      - ``release.rst``
+   * - lane, scan_en setup no longer timed at the functional clock
+     - 6b983c5
+     - GDS, sign-off timing PASS
+     - +112.4
+     - 0
+     - +8.1 (FF)
+     - 1 track
+     - 0
+     - 3,474 cells
+     - ``scan_enable.rst``
+   * - top, scan_en split into lane and spine branches
+     - 5d152a6
+     - GDS, sign-off timing PASS
+     - +232.9
+     - 0
+     - +11.5 (FF)
+     - 13 gcells by 1
+     - 0
+     - 3,465 cells
+     - ``scan_enable.rst``

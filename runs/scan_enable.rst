@@ -101,7 +101,7 @@ does not read it either, because its setup paths are dropped. Rebuilt with
 After
 -----
 
-The figures come from the layouts of the commit that adds the split, rebuilt
+The figures come from the layouts of 5d152a6, rebuilt
 from a clean build folder. The tree (``make scan-enable-tree``):
 
 =====  ========  =====  =====  ====  ====  ====
