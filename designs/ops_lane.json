@@ -29,37 +29,25 @@
     "sync": true
   },
   "bench": {
-    "top": "ops_tb",
-    "instance": "dut.u_lane0",
+    "top": "lane_tb",
     "files": [
-      "rtl/common/reset_sync.sv",
-      "rtl/common/sram_256x256.sv",
-      "rtl/top/top_ingress.sv",
-      "rtl/top/top_dispatch.sv",
-      "rtl/top/top_ring.sv",
-      "rtl/top/top_merge.sv",
-      "rtl/top/top_egress.sv",
-      "rtl/top/ops_top.sv",
-      "tb/lz4_check.sv",
-      "tb/ops_tb.sv"
+      "tests/lane_bench/lane_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload +case=workload +seed=1",
-      "+test=worst +case=worst_equal +seed=2",
-      "+test=worst +case=worst_random +seed=3",
-      "+test=worst +case=worst_repeat +seed=4",
-      "+test=backpressure +case=reuse +seed=5",
-      "+test=reset +case=reset_pre +seed=6",
-      "+test=check +case=stored +seed=7",
-      "+test=check +case=config_packets +seed=8",
-      "+test=check +case=overlap +seed=9",
-      "+test=check +case=reuse +seed=10",
-      "+test=idle_reset +case=reset_pre +seed=11",
-      "+test=check +case=window_wait +seed=12"
+      "+test=workload +case=lane_workload +seed=1",
+      "+test=worst +case=lane_worst_equal +seed=2",
+      "+test=worst +case=lane_worst_random +seed=3",
+      "+test=worst +case=lane_worst_repeat +seed=4",
+      "+test=stream +case=lane_stream +seed=5",
+      "+test=slow +case=lane_windows +seed=6",
+      "+test=backpressure +case=lane_backpressure +seed=7",
+      "+test=reset +case=lane_reset +seed=8",
+      "+test=config +case=lane_config +seed=9",
+      "+test=chain +case=lane_chain +seed=10"
     ]
   },
   "spec": "doc/interface.rst",

@@ -200,9 +200,34 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and the chains are stitched after the first global placement"
 
-# LANE BENCH
-# The lane on its own ports, with case files that tests/cases/generate.py writes.
+# TOP-LEVEL TESTBENCH
+# The lane also runs inside the whole engine, where the top's cases reach it through the spine. These
+# runs count for coverage and mutants in ordinary runs, and a release counts the lane's own bench alone.
 [[extra_bench]]
-top = "lane_tb"
-files = ["tests/lane_bench/lane_tb.sv"]
-plusargs = ["+test=stream +case=lane_stream +seed=1", "+test=slow +case=lane_windows +seed=2", "+test=reset +case=lane_stream +seed=3"]
+top = "ops_tb"
+files = [
+  "rtl/common/reset_sync.sv",
+  "rtl/common/sram_256x256.sv",
+  "rtl/top/top_ingress.sv",
+  "rtl/top/top_dispatch.sv",
+  "rtl/top/top_ring.sv",
+  "rtl/top/top_merge.sv",
+  "rtl/top/top_egress.sv",
+  "rtl/top/ops_top.sv",
+  "tb/lz4_check.sv",
+  "tb/ops_tb.sv",
+]
+plusargs = [
+  "+test=workload +case=workload +seed=1",
+  "+test=worst +case=worst_equal +seed=2",
+  "+test=worst +case=worst_random +seed=3",
+  "+test=worst +case=worst_repeat +seed=4",
+  "+test=backpressure +case=reuse +seed=5",
+  "+test=reset +case=reset_pre +seed=6",
+  "+test=check +case=stored +seed=7",
+  "+test=check +case=config_packets +seed=8",
+  "+test=check +case=overlap +seed=9",
+  "+test=check +case=reuse +seed=10",
+  "+test=idle_reset +case=reset_pre +seed=11",
+  "+test=check +case=window_wait +seed=12",
+]

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Usage: tb/run.sh [verilator|simulator|both] [pattern] [out folder, build/bench by default]
 # Builds the top-level testbench and the lane's own testbench, and runs every run of designs/ops_top.json
-# and of the lane bench in signoff/ops_lane.toml whose plusargs match the pattern.
+# and of the lane's own bench in designs/ops_lane.json whose plusargs match the pattern.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -19,9 +19,8 @@ open(f"{sys.argv[1]}/ops_top.f", "w").write("\n".join(files) + "\n")
 period = design["clocks"][0]["period_ns"]
 open(f"{sys.argv[1]}/runs.txt", "w").write("".join(f"{args} +period_ns={period}\n" for args in design["bench"]["plusargs"]))
 
-import tomllib
 lane = json.load(open("designs/ops_lane.json"))
-bench = tomllib.load(open("signoff/ops_lane.toml", "rb"))["extra_bench"][0]
+bench = lane["bench"]
 files = lane["files"] + [f for f in sorted(glob.glob("tests/models/*.sv")) if "256x256" not in f] + bench["files"]
 open(f"{sys.argv[1]}/ops_lane.f", "w").write("\n".join(files) + "\n")
 open(f"{sys.argv[1]}/lane_runs.txt", "w").write("".join(f"{args} +period_ns={period}\n" for args in bench["plusargs"]))
