@@ -9,7 +9,7 @@ one reset (``rst_n``), the 256-bit ingress stream on the west edge, the
 on the south edge. The ports and their behaviour are specified in
 ``interface.rst``.
 
-Layout figures are from the final layout of commit ae13830, whose DEF is
+Layout figures are from the final layout of commit 093a7d9, whose DEF is
 the hand-off ``build/ops_top/final/ops_top.def``, and from flat timing and
 the clock report on that layout. Sign-off figures on this layout come from
 the release run (``runs/release.rst``). Where a figure is from an earlier
@@ -110,15 +110,15 @@ sign-off run.
 ========================  ===========  ==========================  ==================================================
 Static IR drop            Share        Drop, worst rail            Run
 ========================  ===========  ==========================  ==================================================
-top                       2 %          1.40 %                      top sign-off ``ir``, ``runs/release.rst``
+top                       2 %          1.41 %                      top sign-off ``ir``, ``runs/release.rst``
 lane                      1 %          0.43 %                      lane sign-off ``ir``, ``runs/release.rst``
-both levels               3 %          1.83 %                      sum of the two above
+both levels               3 %          1.84 %                      sum of the two above
 ========================  ===========  ==========================  ==================================================
 
 The grid script's own analysis (``make top-ir``), which feeds every M9
-strap end, read 0.42 % on ``VDD`` and 0.61 % on ``VSS`` in the same run, so
+strap end, read 0.53 % on ``VDD`` and 0.67 % on ``VSS`` in the same run, so
 the bump sites above and not the grid set the figure. The same run gave
-169.9 mW for the engine, in which each lane counts with the 34.56 mW of its
+171.2 mW for the engine, in which each lane counts with the 34.89 mW of its
 own run on the sustained workload (``runs/signoff.csv``). Both are
 estimates, because the SRAM power is.
 
@@ -170,7 +170,7 @@ generated clock, and scan shift uses the same pin at 100 MHz.
 
 The figures below are from the flat clock report on both final netlists
 with extracted parasitics (``scripts/clock_report.tcl``, as
-``make top-clock-report`` runs it) on the final layout of commit ae13830.
+``make top-clock-report`` runs it) on the final layout of commit 093a7d9.
 The earliest pin and the means come from the arrival table that the same
 run writes (``clock_insertion.tsv``), with early and late arrival of every
 clock pin at SS and FF. The counts include the 32 SRAM clock pins. The
@@ -179,21 +179,21 @@ figures of earlier layouts are in ``runs/top_clock_tree.rst``.
 =========================================  ==========  ==========  ==========
 Clock figure, ps                           SS          FF          Target
 =========================================  ==========  ==========  ==========
-insertion, pin to the latest clock pin     367.8       238.3       595
-earliest clock pin, early arrival          269.5       169.2
-mean late arrival, 4,547 spine pins        334.3       206.1
-mean late arrival, 18,528 lane pins        326.2       210.7
-mean midway arrival, all 23,075 pins       303.9       195.3
-mean midway arrival, spine pins            310.2       192.2
-global skew                                52.0        44.2        100
-tap spread on the bar                      0.9         0.9         15
-lane clock pin spread                      2.0         2.0         15
+insertion, pin to the latest clock pin     384.2       246.8       595
+earliest clock pin, early arrival          277.5       178.5
+mean late arrival, 4,547 spine pins        356.2       219.9
+mean late arrival, 18,528 lane pins        333.1       216.7
+mean midway arrival, all 23,075 pins       313.1       202.4
+mean midway arrival, spine pins            330.7       205.2
+global skew                                60.4        40.6        100
+tap spread on the bar                      0.8         0.9         15
+lane clock pin spread                      1.2         1.2         15
 =========================================  ==========  ==========  ==========
 
 The port budgets count from the clock arrival at one spine register, which
 the constraints pick as the one nearest the mean of the top's registers. In
-the hand-off constraints this is ``u_egress.carry[12]$_DFFE_PP_/CLK``, whose
-midway arrival in the same run is 309.9 ps (SS) and 189.2 ps (FF) after the
+the hand-off constraints this is ``lane_rst_n[0]$_DFF_P_/CLK``, whose
+midway arrival in the same run is 336.8 ps (SS) and 210.8 ps (FF) after the
 ``clk`` pin. For the chip's clock tree, a chip register that talks to
 the engine's ports is balanced against the engine when its clock arrives
 that much after the clock at the engine's ``clk`` pin.
@@ -222,25 +222,25 @@ tabulated against the slew at the pin. At 0 ps slew the rising edge reads:
 ======  ========================  ========================
 Corner  Shortest path, ps         Longest path, ps
 ======  ========================  ========================
-SS      274.5                     339.2
-TT      213.8                     264.8
-FF      173.9                     221.9
+SS      282.8                     354.7
+TT      219.7                     275.3
+FF      183.5                     229.9
 ======  ========================  ========================
 
 ``make views-compare`` times the views in a wrapper with a ``BUFx4`` at
 ``clk`` and the 5% derate on cell delays, against flat timing of the final
-layout (``runs/top_views.rst``). The clock range agrees within 0.6 ps:
+layout (``runs/top_views.rst``). The clock range agrees within 0.4 ps:
 
 ======  ====================  ====================
 Corner  View, ps              Flat, ps
 ======  ====================  ====================
-SS      270.1 to 367.7        269.5 to 367.8
-FF      169.5 to 238.2        169.2 to 238.3
+SS      277.9 to 384.0        277.5 to 384.2
+FF      178.6 to 246.7        178.5 to 246.8
 ======  ====================  ====================
 
-Without the derate the SS view gives 284.0 to 350.5 ps, 14.5 ps too late
-at the early end and 17.3 ps too early at the late end, and its outputs
-come out 25 to 33 ps optimistic.
+On an earlier layout, the SS view without the derate gave a clock range
+14.5 ps too late at the early end and 17.3 ps too early at the late end,
+and outputs 25 to 33 ps optimistic (``runs/top_views.rst``).
 
 Hand-off constraints
 ~~~~~~~~~~~~~~~~~~~~
@@ -252,8 +252,9 @@ constraints are read on the database with the SS libraries and written out
 again. Each budget then stands as a plain input or output delay from the
 reference pin above, with the clock, uncertainty, derates, driving cell,
 loads, case analysis and the ``rst_n`` bound, and the files need no script
-of ours. The reference pin was picked at SS, so at FF the budgets count from
-that register's own arrival, 3 ps before the spine's mean.
+of ours. The reference pin was picked on the placed layout, so on the final
+one the budgets count from that register's own arrival, 6.1 ps (SS) and
+5.6 ps (FF) after the spine's mean.
 
 Port budgets
 ------------
@@ -283,7 +284,7 @@ with a ``BUFx4_ASAP7_75t_R`` driver and every output with a 5 fF load, so a
 weaker driver or a heavier load takes from the outside's share. The 4,000 ps
 of shift mode are 40% of the 10 ns period. In flat timing of the final layout
 (``make top-flat-timing``, functional mode) the paths from and to the top's
-ports keep +169.4 ps of setup slack at SS and +62.4 ps (SS) and +24.2 ps
+ports keep +270.6 ps of setup slack at SS and +59.1 ps (SS) and +22.0 ps
 (FF) of hold slack. The sign-off's figures are in ``runs/release.rst``. In a
 chip built on the Liberty views, the views' arcs replace these budgets.
 
@@ -360,13 +361,17 @@ Chain  Lane      Lane chain  Flops       Spine flops  Inverted
 =====  ========  ==========  ==========  ===========  ========
 
 A chain marked inverted returns the complement of the bit shifted in. The
-longest chain needs 1,441 shift cycles, 14.4 us at 100 MHz. Neither mode
-times a change of ``scan_en`` through to the registers, because both hold it
-constant, so the test controller must let it settle before the next active
-clock edge. Flat timing reads its arrival at each lane pin with the case
-analysis taken off and holds it to the lane's budget (below). There is
-no capture mode of its own. A capture at 800 MHz is timed only as
-functional mode.
+longest chain needs 1,441 shift cycles, 14.4 us at 100 MHz.
+
+``scan_en`` falls after the last shift pulse and rises after the capture
+pulse. The shift mode times that change at the shift clock as an input with
+the port budget above, into every scan flop's enable and every clock gate's
+test pin, at both levels and in flat timing. In flat timing of the final
+layout its worst setup slack is +4,107.9 ps at SS and its worst hold slack
++64.1 ps at FF (``runs/scan_enable.rst``). The functional mode holds it at 0
+by case analysis. There is no capture mode of its own. A capture at
+800 MHz is timed only as functional mode, so the capture pulse must follow
+the fall of ``scan_en`` by at least one shift period.
 
 Lane budgets and placements
 ---------------------------
@@ -377,7 +382,10 @@ budgets are one set for all four placements, counted from the mean clock
 arrival at the lane's registers. Flat timing across both levels set them
 (``runs/lane_budgets.rst``). The scan budgets, ``seq_credit``'s maximum
 and four minimums were then widened from flat timing of the layouts before
-the final one (``runs/final_floorplan.rst``). ``signoff/ops_lane.toml`` and
+the final one (``runs/final_floorplan.rst``), and the functional maximum of
+``scan_en`` and the minimums of ``scan_in`` and ``fill_credit`` once more
+when the layout stopped timing ``scan_en`` at the functional clock
+(``runs/scan_enable.rst``). ``signoff/ops_lane.toml`` and
 the lane's two constraint files (``constraints/ops_lane_func.sdc``,
 ``constraints/ops_lane_shift.sdc``) carry them.
 
@@ -391,34 +399,39 @@ budget, in functional mode.
 Port             Dir    Min, ps  Func max, ps  Shift max, ps  Min margin, ps  Max margin, ps
                                                               SS / FF         SS / FF
 ===============  =====  =======  ============  =============  ==============  ==============
-``fill_valid``   in     30       750           4,000          117.6 / 35.9    467.0 / 621.3
-``fill_data``    in     10       750           4,000          85.1 / 31.3     534.3 / 646.8
-``seq_credit``   in     30       310           4,000          77.2 / 5.3      75.8 / 209.7
-``ring_in``      in     20       310           4,000          60.8 / 10.0     47.8 / 186.5
-``rst_n``        in     30       750           4,000          83.5 / 15.6     498.8 / 639.3
-``scan_en``      in     30       940           4,500          101.8 / 45.7    91.8 / 198.4
-``scan_in``      in     50       1,000         4,500          87.3 / 18.4     77.9 / 242.9
-``fill_credit``  out    -20      190           4,000          30.3 / 24.5     106.5 / 140.0
-``seq_valid``    out    -20      750           4,000          15.5 / 14.3     605.1 / 673.1
-``seq_data``     out    -60      750           4,000          17.4 / 34.3     600.1 / 670.0
-``seq_bytes``    out    -50      120           4,000          13.0 / 30.1     26.3 / 67.3
-``seq_last``     out    -70      750           4,000          27.1 / 44.9     710.3 / 721.5
-``ring_out``     out    -10      750           4,000          18.9 / 20.5     559.2 / 649.0
-``scan_out``     out    -70      750           4,000          40.3 / 55.6     490.7 / 613.9
+``fill_valid``   in     30       750           4,000          117.9 / 32.3    487.6 / 630.6
+``fill_data``    in     10       750           4,000          85.0 / 29.2     485.3 / 628.8
+``seq_credit``   in     30       310           4,000          90.4 / 14.9     81.7 / 211.0
+``ring_in``      in     20       310           4,000          63.5 / 10.7     17.8 / 172.5
+``rst_n``        in     30       750           4,000          79.7 / 13.2     497.0 / 637.1
+``scan_en``      in     30       1,150         4,500          189.5 / 73.7    93.2 / 327.4
+``scan_in``      in     30       1,000         4,500          76.2 / 21.4     149.1 / 265.6
+``fill_credit``  out    -40      190           4,000          29.2 / 38.4     13.5 / 98.1
+``seq_valid``    out    -20      750           4,000          10.9 / 18.9     636.0 / 685.3
+``seq_data``     out    -60      750           4,000          10.7 / 42.7     590.9 / 666.5
+``seq_bytes``    out    -50      120           4,000          6.7 / 37.3      37.5 / 73.0
+``seq_last``     out    -70      750           4,000          26.0 / 56.3     656.4 / 699.1
+``ring_out``     out    -10      750           4,000          11.1 / 19.3     545.5 / 639.5
+``scan_out``     out    -70      750           4,000          20.9 / 53.9     527.1 / 635.9
 ===============  =====  =======  ============  =============  ==============  ==============
 
 Shift mode keeps the minimums, and their flat figures are the same as in
 functional mode. Its maximums leave more than 3,700 ps to every port but
-the scan inputs, where ``scan_en`` keeps 251.8 ps and ``scan_in`` 177.9 ps
-at SS (358.4 and 342.9 ps at FF). The tightest figures are the minimums of
-``seq_credit`` (5.3 ps) and ``ring_in`` (10.0 ps) at FF. No flat path fails
-in either mode (``make top-flat-timing``). The budgets hold only for these four placements. A lane
+the scan inputs, where ``scan_en`` keeps 43.2 ps and ``scan_in`` 249.1 ps
+at SS (277.4 and 365.6 ps at FF). The functional maximum of ``scan_en`` is
+the spine's delay, since that mode holds it by case analysis and the spine
+builds its tree for slew and load alone (``runs/scan_enable.rst``). The
+tightest figures are the minimum of ``seq_bytes`` (6.7 ps at SS), the
+minimums of ``ring_in`` (10.7 ps at FF) and ``seq_data`` (10.7 ps at SS),
+and the maximum of ``fill_credit`` (13.5 ps at SS). No flat path fails in
+either mode (``make top-flat-timing``). The budgets hold only for these
+four placements. A lane
 placed anywhere else must be timed flat again.
 
 Estimates and what was not checked
 ----------------------------------
 
-The verdict on the final layout of commit ae13830, for both levels, is the
+The verdict on the final layout, for both levels, is the
 release run's (``runs/release.rst``). The earlier whole runs were made on
 earlier layouts (``runs/signoff_closure.rst`` for the lane,
 ``runs/signoff_top.rst`` for the top), and their figures stand here only
