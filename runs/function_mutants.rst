@@ -251,16 +251,11 @@ Not run, and open
   not the lane files. We checked those by writing every case again into a
   scratch folder, where all files, the top's included, came out byte for byte
   equal.
-* ``bench_lane_cycles`` of the lane moves from 18,148 to 17,739, and the lane
-  bench prints no ``block_cycles``, so the lane's rows in
-  ``runs/signoff.csv`` must be recorded again, and the README's row for the
-  lane block time names the top-level testbench's workload.
-* The ``release:ops_lane:mutants:all`` row in ``signoff/pending`` was written
-  for the top-level testbench alone. The lane bench alone now gives 26 of 30,
-  so the row has nothing to cover.
-* No ``signoff run --release`` was made, and the lane's power and IR were not
-  run on the new workload. Its run holds 20 blocks back to back, so the lane
-  is busy a little more of the time than in the top's workload.
+* The runs above were not release runs. The release run of 8391707
+  (``runs/release.rst``) then gave the same figures at the lane with the lane
+  bench alone (99.4%, 98.4%, 26 of 30, 16 of 20, 17,739 cycles) and the
+  lane's power on the new workload (34.89 mW, against 34.56 mW from the
+  top-level testbench's workload, since its 20 blocks run back to back).
 * The catch of lane mutant 2 still rests on the finder's timing in four
   chosen blocks. A change of the lane's pipeline can move it, and the chain
   case must then be chosen again by the same simulation.

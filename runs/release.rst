@@ -1,5 +1,108 @@
+Release runs
+============
+
+Release 1.1 run
+---------------
+
+We cloned commit 8391707 into an empty folder beside the locked limits,
+linked ``build/`` to an empty folder and ran ``make release
+SIGNOFF_FLAGS=--record``: ``make signoff`` (both levels from RTL to GDS, the
+sign-off command's whole run at each level with ``--record``, and every own
+script), then ``signoff run --release`` at both levels. The whole run took
+61.6 minutes at 4 layout threads and 8 sign-off threads, about 31 of them in
+``make signoff``. Its lane and top DEFs and the lane's GDS hash alike with
+those of the working build of 093a7d9, whose figures the integration notes
+and ``runs/scan_enable.rst`` give.
+
+A first clean run of 093a7d9 stopped in ``make signoff`` at
+``pin-table-check``. The new placement had moved the west and east data
+pins, and the committed pin table still held release 1.0's. Every other
+check of that run passed. 8391707 adds the table written from the new DEF,
+and the run above passed it.
+
+Verdicts
+~~~~~~~~
+
+::
+
+    SIGNOFF PASS ops_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ops_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS ops_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ops_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The first two lines are ``make signoff``, the last two the release runs.
+``lock`` passed in all four. ``record`` was N/A in the first two because
+they wrote ``runs/signoff.csv`` (committed with this record), and passed in
+the release runs, which compared their figures with it. At the lane, the
+release counts the lane bench alone::
+
+    PASS  coverage     3 of 3 items passed, 203 s
+            note: lines: 99.4% by the design's own bench alone, which is what binds at a release
+            note: branches: 98.4% by the design's own bench alone, which is what binds at a release
+    PASS  mutants      2 of 2 items passed, 475 s
+
+with 26 of 30 mutants and 16 of 20 control mutants caught, and
+``bench_max_lane_cycles`` = 17,739. The top's release run gave 26 of 30 and
+18 of 20, and its ``levels`` check read the lane's release verdict::
+
+    PASS  levels       1 of 1 items passed, 0 s
+
+Every own script in ``make signoff`` passed::
+
+    SCAN SHIFT PASS: ops_lane, 4 chains of 1156, 1156, 1156, 1157 flops, 96 bits each, 12 s
+    VT MIX PASS: build/ops_lane/final/ops_lane.def: 280 of 22933 cells SLVT (1.2%), limit 25%
+    HOLD BUFFERS PASS: build/ops_lane/final/ops_lane.def: 179.20 of 3474.41 um2 of standard cells (5.16%), limit 10%
+    PASS  SS global skew                              60.4 ps (at most 100)
+    PASS  SS insertion, port to any flop             384.2 ps (at most 595)
+    PASS  FF global skew                              40.6 ps (at most 100)
+    setup failing endpoints 0   (flat timing, func and shift, SS and FF)
+    hold  failing endpoints 0   (flat timing, func and shift, SS and FF)
+    Percentage drop  : 0.53 % (VDD), 0.67 % (VSS)   (top grid, lanes loaded with 34.89 mW each)
+    SCAN SHIFT PASS: ops_top, 16 chains of 1439 to 1441 flops, 96 bits each, 97 s
+    VT MIX PASS: build/ops_top/final/ops_top.def: 184 of 22561 cells SLVT (0.8%), limit 25%
+    HOLD BUFFERS PASS: build/ops_top/final/ops_top.def: 234.32 of 3464.66 um2 of standard cells (6.76%), limit 10%
+    PASS  floorplan check, 0 failures   (finished lane and top)
+    BUDGET PASS 179 ports of 4 lanes in 4 tables
+    PIN TABLE PASS: doc/integration_pins.rst equals the table of build/ops_top/final/ops_top.def
+    ABSTRACT PASS: 559 signal pins reached, supplies VDD VSS on M9, obstructions M1 to M9
+    VIEW ARCS PASS: every one of the SS view's 278 inputs and 281 outputs has its arcs   (TT and FF alike)
+    VIEW COMPARE PASS: the SS view is within 5.0 ps of flat timing on 16 figures   (FF alike)
+    XPROP PASS: build/checks/xprop/run.log
+
+Each damaged input of the floorplan, budget, pin table and view checks
+failed as expected, with its own message. Flat timing in shift mode now
+also times ``scan_en``: +4,107.9 ps of setup at SS and +64.1 ps of hold at
+FF (``runs/scan_enable.rst``).
+
+Figures
+~~~~~~~
+
+======================  ==============  ==============  ===================================
+Figure                  ``ops_lane``    ``ops_top``     Source
+======================  ==============  ==============  ===================================
+stage reached           GDS, release    GDS, release
+setup WNS, SS           +112.4 ps       +232.9 ps       sign-off ``slack``
+setup TNS               0               0               sign-off ``slack``
+hold, worst corner      +8.1 ps (FF)    +11.5 ps (FF)   sign-off ``slack``
+flat setup, hold in ps  +107.8 / +10.9  +257.9 / +12.0  flat timing, lane and spine classes
+global route overflow   1 track, 1      13 gcells over  flow reports, repaired
+                        gcell edge      by 1
+detailed route DRC      0               0               router; sign-off ``drc`` 0 markers
+die area                17,766.6 um2    104,808 um2     sign-off ``size``, goals met
+standard-cell area      3,474.4 um2     3,464.7 um2     sign-off
+cells                   19,449 logic    92,622 in all   sign-off ``size``, ``levels``
+power, workload         34.89 mW        171.2 mW        sign-off ``power``, estimate
+static IR drop          0.43%           1.41%           sign-off ``ir``
+coverage, lines         99.4%           99.1%           release ``coverage``
+coverage, branches      98.4%           98.4%           release ``coverage``
+mutants, all / control  86.7% / 80.0%   86.7% / 90.0%   release ``mutants``
+======================  ==============  ==============  ===================================
+
+The lane's power now takes its activity from the lane bench's workload run,
+20 blocks back to back, where release 1.0 took the top-level testbench's.
+
 Release 1.0 run
-===============
+---------------
 
 We cloned commit ae13830 into an empty folder, linked ``build/`` to an empty
 folder and ran ``make release SIGNOFF_FLAGS=--record``. That is ``make
@@ -14,7 +117,7 @@ threads, 33 of them in the top's sign-off. Its layouts are byte for byte the
 ones of the working build (the lane's DEF and GDS hash alike).
 
 Verdicts
---------
+~~~~~~~~
 
 ::
 
@@ -55,7 +158,7 @@ M9 strap end as a source. The sign-off's ``ir`` check, with the bump sites
 as sources, gave 1.40% at the top and 0.43% in the lane.
 
 Figures
--------
+~~~~~~~
 
 ======================  ==============  ==============  ===================================
 Figure                  ``ops_lane``    ``ops_top``     Source
@@ -83,7 +186,7 @@ detailed routing resolved them with no violation. The lane's figures count
 its extra bench, which a release does not.
 
 Release bars
-------------
+~~~~~~~~~~~~
 
 ``signoff run --release`` judges every check, with the bars of a release,
 and does not count an ``[[extra_bench]]``. At the lane that leaves the
@@ -117,7 +220,7 @@ Release 1.0 is therefore not signed off, on the one lane item above. The
 whole ``make release`` took 106 minutes.
 
 CI
---
+~~
 
 One uninterrupted ``bash .ci/run`` on commit bad175d, in a fresh clone with
 no lock folder and an empty ``HOME``, passed in 21 minutes 23 seconds

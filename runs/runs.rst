@@ -208,3 +208,23 @@ route and DRC from detailed route.
      - 0
      - 3,465 cells
      - ``scan_enable.rst``
+   * - lane, ``make release`` from a clean checkout
+     - 8391707
+     - GDS, release PASS
+     - +112.4
+     - 0
+     - +8.1 (FF)
+     - 1 track
+     - 0
+     - 3,474 cells
+     - ``release.rst``
+   * - top, ``make release`` from a clean checkout
+     - 8391707
+     - GDS, release PASS
+     - +232.9
+     - 0
+     - +11.5 (FF)
+     - 13 gcells by 1
+     - 0
+     - 3,465 cells
+     - ``release.rst``

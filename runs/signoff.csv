@@ -1,30 +1,29 @@
 name,figure,value
-ops_lane,bench_block_cycles,4189
-ops_lane,bench_lane_cycles,18148
-ops_lane,cell_area_um2,3529.28
+ops_lane,bench_lane_cycles,17739
+ops_lane,cell_area_um2,3474.41
 ops_lane,core_area_um2,17478.5
 ops_lane,die_area_um2,17766.6
 ops_lane,excepted_endpoints,0
-ops_lane,exceptions,2
-ops_lane,hold_slack_ns,0.008712
+ops_lane,exceptions,1
+ops_lane,hold_slack_ns,0.008147
 ops_lane,period_ns,1.25
-ops_lane,power_mw,34.5589
-ops_lane,setup_slack_ns,0.027818
+ops_lane,power_mw,34.8879
+ops_lane,setup_slack_ns,0.112366
 ops_lane,synth_cells,19453
-ops_lane,timed_endpoints,19984
-ops_lane,wire_length_um,156116
+ops_lane,timed_endpoints,24614
+ops_lane,wire_length_um,158024
 ops_top,bench_block_cycles,4189
 ops_top,bench_lane_cycles,18148
-ops_top,cell_area_um2,3484.98
+ops_top,cell_area_um2,3464.66
 ops_top,core_area_um2,103413
 ops_top,die_area_um2,104808
 ops_top,excepted_endpoints,8
-ops_top,exceptions,6
-ops_top,hold_slack_ns,0.011668
+ops_top,exceptions,5
+ops_top,hold_slack_ns,0.011517
 ops_top,max_delays_ns,0.65
 ops_top,period_ns,1.25
-ops_top,power_mw,169.909
-ops_top,setup_slack_ns,0.126041
-ops_top,synth_cells,14814
-ops_top,timed_endpoints,21556
-ops_top,wire_length_um,296887
+ops_top,power_mw,171.234
+ops_top,setup_slack_ns,0.232879
+ops_top,synth_cells,14828
+ops_top,timed_endpoints,26106
+ops_top,wire_length_um,302664
