@@ -101,6 +101,16 @@ mutants, all / control  86.7% / 80.0%   86.7% / 90.0%   release ``mutants``
 The lane's power now takes its activity from the lane bench's workload run,
 20 blocks back to back, where release 1.0 took the top-level testbench's.
 
+CI
+~~
+
+One uninterrupted ``bash .ci/run`` on commit f23d075, in a fresh clone
+beside the locked limits with an empty ``HOME`` and nothing else running,
+passed in 12 minutes 34 seconds (``6 passed, 0 failed``). The lane's
+function step now runs the lane bench's ten runs and the top-level
+testbench's twelve. f23d075 differs from 8391707 only in records and the
+README.
+
 Release 1.0 run
 ---------------
 
