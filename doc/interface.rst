@@ -5,8 +5,8 @@ Chingola-OPS takes 4 KB host blocks on a 256-bit ingress stream and returns
 one LZ4 data block for each, in the same order, on a 256-bit egress stream.
 Everything here is seen at the ports of ``ops_top`` and at the ports of the
 lane partition ``ops_lane``. The engine has no software-visible registers.
-Its only settings are the chain depth and the sufficient match length, which
-arrive as configuration packets in the ingress stream.
+Its only settings are the chain depth, the sufficient match length and the
+store margin, which arrive as configuration packets in the ingress stream.
 
 All ports are synchronous to the rising edge of ``clk``. A transfer happens
 in a cycle where both valid and ready are 1. Bytes are little-endian
@@ -50,19 +50,22 @@ Field                      Bits of ``in_data``         Reset value  Range after 
 =========================  ==========================  ===========  ===============
 chain depth ``D``          ``[2:0]``                   4            1 to 4
 sufficient length ``S``    ``[13:8]``                  32           8 to 32
+store margin ``M``         ``[18:16]``                 0            0 to 7
 =========================  ==========================  ===========  ===============
 
+Bits ``[18:16]`` are read from release 1.2 on and ignored by release 1.1.
 Other bits are ignored. A field below its range is raised to the lowest
 value and one above it is lowered to the highest (``D`` = 0 gives 1,
-``S`` = 63 gives 32).
+``S`` = 63 gives 32). Every value of ``M`` is in range, so it is never
+clamped.
 
-A block is compressed with the configuration that stands when its first
-data beat is accepted. A packet that arrives in the middle of a block
-therefore applies from the next block. When several packets arrive before
-the same block starts, the last one wins, because every packet carries both
-fields. The engine holds one pending configuration, which each packet
-overwrites. A configuration packet therefore never needs space, never
-causes ``in_ready`` to fall, and never waits behind an incomplete block.
+A block uses the configuration that stands when its first data beat is
+accepted. A packet that arrives in the middle of a block therefore applies
+from the next block. When several packets arrive before the same block
+starts, the last one wins, because every packet carries all three fields.
+The engine holds one pending configuration, which each packet overwrites.
+A configuration packet therefore never needs space, never causes
+``in_ready`` to fall, and never waits behind an incomplete block.
 
 ``in_ready`` is driven from a register and does not depend on ``in_valid``
 or ``in_type`` in the same cycle.
@@ -80,11 +83,17 @@ Each input block produces one output block, in input order. An output block
 is a 4-byte little-endian size word followed by the block's data, as in the
 data blocks of the LZ4 frame format:
 
-* Compressed block: the size word is the compressed size ``N`` (1 to 4,095),
-  followed by ``N`` bytes of LZ4 sequences.
+* Compressed block: the size word is the compressed size ``N``, which is
+  below the block's threshold, followed by ``N`` bytes of LZ4 sequences.
 * Stored block: the size word is ``0x80001000`` (bit 31 set, size 4,096),
   followed by the 4,096 input bytes unchanged. A block is stored when its
-  compressed size would be 4,096 bytes or more.
+  compressed size ``N`` would be its threshold or more.
+
+A block's threshold is ``4,096 - 512 M`` bytes, where ``M`` is the store
+margin that applies to the block, so ``M`` = 0 stores only blocks that do not
+shrink. No block compresses to fewer than 519 bytes (one literal, 128
+matches of 4 bytes each, and the token and 5 literals that end the block),
+so ``M`` = 7 stores every block.
 
 The output block is packed into beats of 32 bytes, starting at byte 0 of its
 first beat, with no gap. Every beat but the last carries 32 bytes
@@ -173,7 +182,7 @@ Staging slots: block ``b`` uses slot ``b mod 4`` on both sides. Ingress slot
 ``u_egress_ram(s mod 2)``. Consecutive blocks therefore alternate between
 the two RAMs of a pair. A block is dispatched only when its ingress slot is
 full and its egress slot is free. An ingress slot is freed when its block's
-compressed size is known to be under 4,096 bytes, or when the stored copy
+compressed size is known to be under its threshold, or when the stored copy
 has been written. An egress slot is freed when its last beat has left.
 
 Lane ports
@@ -239,7 +248,9 @@ buffers 4 beats for each lane, one aligned word of the egress slot, and
 drains them together when the word is complete or holds the last beat. The
 credits of a word therefore come back after its write, one pulse a cycle,
 and a lane that sends at full rate waits for them every 4 beats. Beats past
-the first 4,096 bytes are dropped and their credits returned at once.
+the first 4,096 bytes are dropped and their credits returned at once. Beats
+past the block's threshold but within 4,096 bytes are still written into the
+egress slot, and the stored copy then overwrites the slot.
 
 Ring
 ~~~~
@@ -262,6 +273,9 @@ status     3       ``[1:0]`` the lane's number, ``[2]`` 1 when the lane has
                    finished its block and is idle. Lanes forward it, and the top
                    takes it off the ring.
 =========  ======  ==============================================================
+
+The store margin does not travel on the ring. The top applies it, and the
+lanes never see it.
 
 After reset the top sends one number word with value 0. When it comes back
 with value 4, every lane knows its number. The top takes any number word on
