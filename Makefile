@@ -195,6 +195,7 @@ clean-lane:
 FORCE:
 
 -include flow/ops_top/rules.mk
+-include flow/ops_top/eco_margin.mk
 
 # HAND-OFF VIEWS
 include flow/views.mk
