@@ -86,3 +86,61 @@ that covers it. Bench runs are named by their ``+case`` argument.
      - medium
      - Each lane carries its own workload power, SRAMs included, in the top's analysis. A lane with no load fails.
      - ``make top-ir``, which stops on a lane with no load, and the sign-off's ``ir`` check, which loads each lane with its own run's power
+
+Store margin ECO
+----------------
+
+The store margin (``doc/eco_margin.rst``) was reviewed the same way before
+its RTL patch, against the requirements and the ECO's design. The cases
+worked through it and found correct were a margin change in mid-block and
+while beat 0 waits in the beat queue, several packets before one block,
+``N`` at the threshold and one byte either side for ``M`` = 0, 1 and 7 with
+forced lane streams, a block stored under its margin while its stream ran
+past 4,096 bytes, blocks with different margins finishing out of order on
+different lanes, slot reuse, the stored copy over a partly written egress
+slot, and a reset during a stored copy that the margin caused.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - Bits ``[18:16]`` were ignored and the ``config_packets`` case sets them at random. Its packet before block 2 carries 7, so blocks 2 and 3 turn stored under a 512-byte threshold.
+     - high
+     - The ECO's ``config_packets`` case keeps junk in the other ignored bits, sets ``[18:16]`` on purpose and keeps a block that a margin stores. The model self-test that sets every ignored bit is changed the same way.
+     - ECO bench ``config_packets``; model self-test
+   * - E2
+     - The top bench already has twelve runs, the sign-off's maximum. A second workload run would let ``bench_block_cycles`` and power come from the ``M`` = 0 run.
+     - high
+     - The ``M`` = 7 stretch runs inside an existing run and prints ``FIGURE margin_block_cycles``. Block time and power stay with the workload run.
+     - ECO sign-off goal on ``bench_margin_block_cycles``
+   * - E3
+     - CI ran only lock, design and bench on the ECO, so a mutant of the new compare (``>=`` to ``>``) would first show at the release.
+     - medium
+     - CI runs coverage and mutants on the ECO's configuration too.
+     - ``make function-eco`` in CI
+   * - F1
+     - Gates matched between the two synthesized netlists by cell and inputs: only 2,791 of 10,118 match, 3,363 registers get another data input, and the patch would replace most of the spine's logic, far past 300 cells.
+     - high
+     - The router's netlist update proves nets of the routed design equal by function, with the scan chains carried over to the new netlist first. It adds 92 gates and 21 flops and removes 8 gates.
+     - ECO stage record (``runs/eco_margin.rst``); sign-off ``frozen`` and ``equiv``
+   * - F2
+     - The ``[frozen]`` table kept placement and the clock tree with no exception, so the removed gates and the new flops fail it.
+     - medium
+     - ``except`` lists the new flops (new sinks) and the removed gates and buffers, each with its reason.
+     - sign-off ``frozen``
+   * - F3
+     - No 4 KB block compresses below 519 bytes (at most 4,090 bytes in matches of 32 at 4 bytes each, plus 7), so the threshold cases at ``M`` = 7 cannot be built, and a ``>`` for ``>=`` survives every ``M`` = 7 block.
+     - medium
+     - The interface states that ``M`` = 7 stores every block. The bench's threshold triples use ``M`` = 0, 1 and 6, an all-zero block at ``M`` = 7 must come out stored, and the model self-test checks the decision at 511, 512 and 513 bytes for ``M`` = 7.
+     - ECO bench ``stored`` and ``config_packets``; model self-test
+   * - F4
+     - Release 1.1's chains already differ (lane chains of 1,156 and 1,157 flops), so one new flop a chain in turn left a spread of 3, and sent flops to far quadrants.
+     - low
+     - A new flop joins the shortest whole chain, lane part included, after the nearest flop of its spine segment. The chains end at 1,441 and 1,442 flops.
+     - ECO chain report; scan shift on the ECO netlist
