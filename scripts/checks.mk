@@ -42,11 +42,12 @@ expect_failure = ( $(1) ) > $(3) 2>&1; status=$$?; tail -4 $(3); \
 
 # FOUR-STATE RUN
 # The sources are those that the sign-off reads, with the project's SRAM and clock-gate models.
-XPROP := $(CHECKS)/xprop
+XPROP ?= $(CHECKS)/xprop
 XPROP_SEED ?= 1
 XPROP_TIMEOUT ?= 1200
+XPROP_DESIGN ?= designs/ops_top.json
 xprop_files = python3 -c 'import glob, json; \
-  files = json.load(open("designs/ops_top.json"))["files"] + sorted(glob.glob("tests/models/*.sv")); \
+  files = json.load(open("$(XPROP_DESIGN)"))["files"] + sorted(glob.glob("tests/models/*.sv")); \
   print("\n".join(files + ["scripts/xprop/xprop_tb.sv"]))'
 
 # The simulator's exit status, the bench's summary and any error it printed must all agree.
