@@ -207,7 +207,7 @@ include scripts/checks.mk
 checks-ci: checks
 
 # RELEASE
-# The release bars at both levels, after the whole sign-off. Nothing may be open at a release.
+# The release bars at every configuration, after the whole sign-off. Nothing may be open at a release.
 .PHONY: release release-runs
 release: signoff
 	@$(MAKE) --no-print-directory release-runs
@@ -216,6 +216,7 @@ release-runs:
 	@status=0; \
 	signoff run signoff/ops_lane.toml --release -j 8 --out $(BUILD)/signoff/lane_release || status=1; \
 	signoff run signoff/ops_top.toml --release -j 8 --out $(BUILD)/signoff/top_release || status=1; \
+	signoff run signoff/ops_top_eco_margin.toml --release -j 8 --out $(BUILD)/signoff/eco_margin_release || status=1; \
 	exit $$status
 
 # INTEGRATION NOTES

@@ -1,5 +1,6 @@
 # LAYOUT PICTURES
-# Small pictures of each level's newest layout for runs/ and the README, drawn by OpenROAD's viewer.
+# Small pictures of each level's newest layout and of the ECO top for runs/ and the README, drawn by
+# OpenROAD's viewer.
 picture_def = $(lastword $(wildcard $(foreach stage,7_detail_place 8_cts 9_route final/$(2),$(1)/$(stage).def)))
 
 .PHONY: pictures
@@ -10,3 +11,6 @@ pictures:
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(call picture_def,$(BUILD)/ops_top,ops_top) PICTURE_PNG=runs/ops_top.png \
 	  PICTURE_LEFS=$(BUILD)/ops_lane/views/ops_lane.lef \
 	  openroad -exit -no_init -no_splash scripts/picture.tcl > $(BUILD)/picture_top.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/eco_margin/final/ops_top.def PICTURE_PNG=runs/ops_top_eco_margin.png \
+	  PICTURE_LEFS=$(BUILD)/ops_lane/views/ops_lane.lef \
+	  openroad -exit -no_init -no_splash scripts/picture.tcl > $(BUILD)/picture_eco_margin.log 2>&1

@@ -119,25 +119,29 @@ eco-margin-ir: $(ECO_MARGIN_FINAL)/ops_top.odb flow/ops_top/ir.tcl
 # The views of the ECO top, built by the hand-off rules with the ECO's database in place of release
 # 1.1's. Pins and outline are frozen, so its abstract must equal release 1.1's, header aside.
 ECO_MARGIN_VIEWS := $(ECO_MARGIN)/views
+ECO_MARGIN_BASE_LEF := $(BUILD)/views/ops_top/ops_top.lef
 ECO_MARGIN_OVERRIDES := TOP_FINAL=$(ECO_MARGIN_FINAL) FLAT=$(ECO_MARGIN)/flat VIEWS=$(ECO_MARGIN_VIEWS)
 lef_compare = grep -v '^\#' $(1) > $(ECO_MARGIN)/checks/lef_eco.lef && \
-  grep -v '^\#' $(VIEWS)/ops_top/ops_top.lef > $(ECO_MARGIN)/checks/lef_base.lef && \
+  grep -v '^\#' $(ECO_MARGIN_BASE_LEF) > $(ECO_MARGIN)/checks/lef_base.lef && \
   if cmp -s $(ECO_MARGIN)/checks/lef_eco.lef $(ECO_MARGIN)/checks/lef_base.lef; then \
   echo "LEF PASS: the ECO top's abstract equals release 1.1's"; \
   else echo "LEF FAIL: the ECO top's abstract differs from release 1.1's"; exit 1; fi
 
-eco-margin-lef-compare: $(ECO_MARGIN_VIEWS)/ops_top/ops_top.lef $(VIEWS)/ops_top/ops_top.lef
+eco-margin-lef-compare: $(ECO_MARGIN_VIEWS)/ops_top/ops_top.lef $(ECO_MARGIN_BASE_LEF)
 	@mkdir -p $(ECO_MARGIN)/checks
 	@$(call lef_compare,$<)
 
 # The damaged copy has the first pin shape one grid step wider.
-eco-margin-lef-compare-bad: $(ECO_MARGIN_VIEWS)/ops_top/ops_top.lef $(VIEWS)/ops_top/ops_top.lef
+eco-margin-lef-compare-bad: $(ECO_MARGIN_VIEWS)/ops_top/ops_top.lef $(ECO_MARGIN_BASE_LEF)
 	@mkdir -p $(ECO_MARGIN)/checks
 	@awk '/^ *RECT/ && !done { $$4 = sprintf("%.3f", $$4 + 0.001); done = 1 } { print }' $< > $(ECO_MARGIN)/checks/damaged.lef
 	@$(call expect_failure,$(call lef_compare,$(ECO_MARGIN)/checks/damaged.lef),LEF FAIL,$(ECO_MARGIN)/checks/lef_bad.log)
 
+# The hand-off rules make it in a make of their own, whose VIEWS is the ECO's.
+ifneq ($(VIEWS),$(ECO_MARGIN_VIEWS))
 $(ECO_MARGIN_VIEWS)/ops_top/ops_top.lef: $(ECO_MARGIN_FINAL)/ops_top.odb
 	@$(MAKE) --no-print-directory $(ECO_MARGIN_OVERRIDES) $@
+endif
 
 # SIGN-OFF
 # The whole sign-off of the ECO top, judged with the lane as it is, then the project's own checks on
