@@ -28,6 +28,9 @@ $(ECO_MARGIN)/stamps/source: FORCE $(ECO_MARGIN_BASE) $(ECO_MARGIN_PATCHES)
 
 eco-margin-source: $(ECO_MARGIN_SRC)/.applied
 
+# Files of the copy exist once it is made, which make must be told, since it reads a folder once.
+$(ECO_MARGIN_SRC)/rtl/%.sv: $(ECO_MARGIN_SRC)/.applied ;
+
 
 # The model's self-tests in the patched copy.
 eco-margin-model-test: $(ECO_MARGIN_SRC)/.applied
