@@ -27,3 +27,19 @@ ops_top,setup_slack_ns,0.232879
 ops_top,synth_cells,14828
 ops_top,timed_endpoints,26106
 ops_top,wire_length_um,302664
+ops_top_eco_margin,bench_block_cycles,4189
+ops_top_eco_margin,bench_lane_cycles,18148
+ops_top_eco_margin,bench_margin_block_cycles,4350
+ops_top_eco_margin,cell_area_um2,3488.18
+ops_top_eco_margin,core_area_um2,103413
+ops_top_eco_margin,die_area_um2,104808
+ops_top_eco_margin,excepted_endpoints,8
+ops_top_eco_margin,exceptions,5
+ops_top_eco_margin,hold_slack_ns,0.012034
+ops_top_eco_margin,max_delays_ns,0.65
+ops_top_eco_margin,period_ns,1.25
+ops_top_eco_margin,power_mw,171.26
+ops_top_eco_margin,setup_slack_ns,0.199113
+ops_top_eco_margin,synth_cells,14689
+ops_top_eco_margin,timed_endpoints,26211
+ops_top_eco_margin,wire_length_um,309691
