@@ -15,6 +15,31 @@ the clock report on that layout. Sign-off figures on this layout come from
 the release run (``runs/release.rst``). Where a figure is from an earlier
 layout, its row names the run.
 
+Release 1.2
+-----------
+
+Release 1.2 reads configuration bits ``[18:16]`` as the store margin ``M``
+(``interface.rst``), which release 1.1 ignored. A host that leaves them at
+0 sees release 1.1's behaviour, and one that wrote junk there must clear
+them. The margin was added to release 1.1's routed top as a functional ECO
+(``runs/eco_margin.rst``), so for chip integration:
+
+* The outline, the pins, their order and the supply straps are release
+  1.1's. The abstract ``ops_top.lef`` built from the ECO's database equals
+  release 1.1's apart from its header (``make eco-margin-lef-compare``), and
+  the pin table below is unchanged.
+* The GDS, netlist, parasitics, hand-off constraints and Liberty views are
+  new and must replace release 1.1's. They are built by ``make
+  signoff-eco-margin`` under ``build/eco_margin/views``.
+* The lanes are unchanged, with release 1.1's GDS, views and sign-off.
+* The 21 new flops joined the chains that were shortest, so every chain now
+  holds 1,441 or 1,442 flops, and five chains changed their polarity (the
+  Scan section lists both releases).
+
+Layout and timing figures below are release 1.1's unless a row names the
+ECO. The ECO's own figures are in ``runs/eco_margin.rst`` and
+``runs/release.rst``.
+
 Outline and origin
 ------------------
 
@@ -339,29 +364,31 @@ flops each, and lane chain 3 holds 1,157. The shift itself on this layout
 (``runs/release.rst``). The check holds ``rst_n`` and every functional
 input unknown during the shift, so a shift does not depend on them.
 
-=====  ========  ==========  ==========  ===========  ========
-Chain  Lane      Lane chain  Flops       Spine flops  Inverted
-=====  ========  ==========  ==========  ===========  ========
-0      u_lane0   0           1,440       284          no
-1      u_lane0   1           1,440       284          no
-2      u_lane0   2           1,440       284          no
-3      u_lane0   3           1,441       284          yes
-4      u_lane1   0           1,440       284          no
-5      u_lane1   1           1,440       284          no
-6      u_lane1   2           1,439       283          yes
-7      u_lane1   3           1,441       284          yes
-8      u_lane2   0           1,439       283          yes
-9      u_lane2   1           1,440       284          no
-10     u_lane2   2           1,440       284          no
-11     u_lane2   3           1,441       284          yes
-12     u_lane3   0           1,440       284          no
-13     u_lane3   1           1,439       283          yes
-14     u_lane3   2           1,440       284          no
-15     u_lane3   3           1,441       284          yes
-=====  ========  ==========  ==========  ===========  ========
+=====  ========  ==========  ==========  ===========  ========  ==============  ==============
+Chain  Lane      Lane chain  Flops       Spine flops  Inverted  Flops, 1.2      Inverted, 1.2
+=====  ========  ==========  ==========  ===========  ========  ==============  ==============
+0      u_lane0   0           1,440       284          no        1,442           no
+1      u_lane0   1           1,440       284          no        1,441           yes
+2      u_lane0   2           1,440       284          no        1,441           yes
+3      u_lane0   3           1,441       284          yes       1,441           yes
+4      u_lane1   0           1,440       284          no        1,441           yes
+5      u_lane1   1           1,440       284          no        1,441           yes
+6      u_lane1   2           1,439       283          yes       1,441           yes
+7      u_lane1   3           1,441       284          yes       1,441           yes
+8      u_lane2   0           1,439       283          yes       1,441           yes
+9      u_lane2   1           1,440       284          no        1,442           no
+10     u_lane2   2           1,440       284          no        1,442           no
+11     u_lane2   3           1,441       284          yes       1,441           yes
+12     u_lane3   0           1,440       284          no        1,442           no
+13     u_lane3   1           1,439       283          yes       1,442           no
+14     u_lane3   2           1,440       284          no        1,442           no
+15     u_lane3   3           1,441       284          yes       1,441           yes
+=====  ========  ==========  ==========  ===========  ========  ==============  ==============
 
 A chain marked inverted returns the complement of the bit shifted in. The
-longest chain needs 1,441 shift cycles, 14.4 us at 100 MHz.
+longest chain needs 1,441 shift cycles in release 1.1 and 1,442 in release
+1.2, 14.4 us at 100 MHz. The release 1.2 columns come from the ECO's chain
+report and its scan shift run (``runs/eco_margin.rst``).
 
 ``scan_en`` falls after the last shift pulse and rises after the capture
 pulse. The shift mode times that change at the shift clock as an input with

@@ -39,8 +39,13 @@ finder in parallel. The forward pass takes one position a cycle, or two
 when a match has more than ``W`` lengths, and keeps pace with the finder.
 
 Each output block holds a staging slot for about a lane time plus 150
-cycles (plus 130 for a stored copy). With four slots on each side and four
-lanes the block interval stays within about 4,550 cycles.
+cycles, and a stored block about 260 more for its copy, which moves one
+word every two cycles and waits longer behind a fill on the same RAM. With
+four slots on each side and four lanes the block interval stays within
+about 4,550 cycles. The store margin's bench stretch, in which every block
+is stored (``M`` = 7), measures 4,350 cycles between blocks
+(``FIGURE margin_block_cycles``), against 4,189 for the workload at
+``M`` = 0 (``runs/release.rst``).
 
 Levels, clock and modes
 -----------------------
