@@ -1,6 +1,83 @@
 Release runs
 ============
 
+Release 1.2 run
+---------------
+
+We cloned commit 8ea31dd into an empty folder beside the locked limits,
+linked ``build/`` to an empty folder and ran ``make release
+SIGNOFF_FLAGS=--record``. ``make signoff`` built the lane and release 1.1's
+top from RTL to GDS, then the store margin ECO on that routed top, and ran
+the sign-off command's whole run with ``--record`` at the lane, the base top
+and the ECO top, each with its own scripts. ``signoff run --release`` then
+ran at all three configurations. The whole run took 102.3 minutes at 4
+layout threads and 8 sign-off threads. The lane's and the base top's DEFs
+equal those of release 1.1's working build byte for byte, so ``make`` still
+builds release 1.1's databases, and the ECO top's DEF equals that of the
+working build of edd24dc (``runs/eco_margin.rst``).
+
+A first clean run of 74f287f stopped when make reached the ECO's synthesis:
+it had read the empty folder of the patched copy once and found no rule for
+the copied RTL. Both base levels had passed ``make signoff`` by then.
+8ea31dd tells make that the copied files come with the copy, and the run
+above passed.
+
+Verdicts
+~~~~~~~~
+
+::
+
+    SIGNOFF PASS ops_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ops_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS ops_top_eco_margin: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS ops_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ops_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS ops_top_eco_margin: 31 passed; not applicable: antenna, rebuilt, faults
+
+The first three lines are ``make signoff``, the last three the release
+runs. ``lock`` passed in all six. The ECO's configuration includes the same
+locked limits as the base top, and its ``levels`` check read the lane's
+unchanged sign-off. Its ``frozen`` check against release 1.1's routed top,
+and its own goals::
+
+    PASS  frozen: ports, pins, pin_order, outline 0 changes; placement, clock_tree 0 changes
+          beyond frozen.except (13 removed cells, 21 new sinks); listed: 0 names that match no change
+    goals: cells_moved 0 (at most 0), cells_added 204 (at most 300),
+           bench_margin_block_cycles 4350 (at most 5000), bench_block_cycles 4189 (at most 5000)
+
+The ECO's bench alone gave 99.1% of lines, 98.4% of branches, 26 of 30
+mutants and 19 of 20 control mutants. Setup at SS is +199.1 ps and hold at
+FF +12.0 ps, with the lanes by their views, and the static drop 1.41% (VSS)
+and 1.26% (VDD) of the top's 2% share.
+
+Every own script in ``make signoff`` passed at the lane and the base top as
+in release 1.1, and on the ECO top::
+
+    eco_margin: 16 chains of 1441 to 1442 flops
+    PASS  SS global skew                              60.4 ps (at most 100)
+    PASS  SS insertion, port to any flop             384.2 ps (at most 595)
+    PASS  FF global skew                              40.6 ps (at most 100)
+    setup failing endpoints 0   (flat timing, func and shift, SS and FF)
+    hold  failing endpoints 0   (flat timing, func and shift, SS and FF)
+    Percentage drop  : 0.53 % (VDD), 0.67 % (VSS)   (make eco-margin-ir)
+    SCAN SHIFT PASS: ops_top, 16 chains of 1442, 1441, 1441, 1441, 1441, 1441, 1441, 1441, 1441,
+      1442, 1442, 1441, 1442, 1442, 1442, 1441 flops, 96 bits each, 98 s
+    XPROP PASS: build/eco_margin/checks/xprop/run.log
+    VT MIX PASS: build/eco_margin/final/ops_top.def: 184 of 22752 cells SLVT (0.8%), limit 25%
+    HOLD BUFFERS PASS: build/eco_margin/final/ops_top.def: 236.62 of 3488.18 um2 of standard cells (6.78%), limit 10%
+    PASS  floorplan check, 0 failures
+    BUDGET PASS 179 ports of 4 lanes in 4 tables
+    PIN TABLE PASS: doc/integration_pins.rst equals the table of build/eco_margin/final/ops_top.def
+    ABSTRACT PASS: 559 signal pins reached, supplies VDD VSS on M9, obstructions M1 to M9
+    VIEW ARCS PASS: every one of the SS view's 278 inputs and 281 outputs has its arcs   (TT and FF alike)
+    VIEW COMPARE PASS: the SS view is within 5.0 ps of flat timing on 16 figures   (FF alike)
+    LEF PASS: the ECO top's abstract equals release 1.1's
+
+The chain balance and abstract checks also failed as expected on their
+damaged inputs. ``make eco-margin-ir`` and the sign-off's ``ir`` read the
+same grid differently (0.67% against 1.41% at VSS), as they did for release
+1.1 (``doc/integration.rst``). The own IR target is the sign-off's.
+
 Release 1.1 run
 ---------------
 

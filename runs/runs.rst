@@ -228,3 +228,23 @@ route and DRC from detailed route.
      - 0
      - 3,465 cells
      - ``release.rst``
+   * - top, store margin ECO on release 1.1's routed top
+     - edd24dc
+     - GDS, whole sign-off PASS but ``record``
+     - +199.1
+     - 0
+     - +12.0 (FF)
+     - n/a, incremental
+     - 0
+     - 3,488 cells
+     - ``eco_margin.rst``
+   * - lane, base top and ECO top, ``make release`` from a clean checkout
+     - 8ea31dd
+     - GDS, release PASS at all three
+     - +199.1 (ECO top)
+     - 0
+     - +12.0 (FF)
+     - n/a, incremental
+     - 0
+     - 3,488 cells
+     - ``release.rst``
