@@ -78,6 +78,20 @@ damaged inputs. ``make eco-margin-ir`` and the sign-off's ``ir`` read the
 same grid differently (0.67% against 1.41% at VSS), as they did for release
 1.1 (``doc/integration.rst``). The own IR target is the sign-off's.
 
+CI
+~~
+
+One uninterrupted ``bash .ci/run`` on commit f06b5ac, in a fresh clone
+with an empty ``HOME`` and nothing else running, passed in 626 seconds
+(10 minutes 26 seconds, ``8 passed, 0 failed``). The new steps are the
+patched model's self-tests and ``make function-eco``, which applies the
+ECO's patches to the clean checkout and runs the ECO configuration's lock,
+design, bench, coverage and mutant checks. The clone had no lock folder
+beside it, so ``lock`` was N/A there. It passed in the release run above.
+f06b5ac differs from 8ea31dd
+only in ``runs/signoff.csv``, and the commits after it only in records and
+documents.
+
 Release 1.1 run
 ---------------
 
