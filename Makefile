@@ -1,5 +1,11 @@
 BUILD := build
 LANE := $(BUILD)/ops_lane
+LANE_CONFIG := signoff/ops_lane.toml
+TOP_CONFIG := signoff/ops_top.toml
+
+# A speed grade keeps its constraints in a folder of its own, and FLOW_GRADE names its settings.
+CONSTRAINTS := constraints
+export FLOW_CONSTRAINTS := $(CONSTRAINTS)
 export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
@@ -21,10 +27,10 @@ stamp = mkdir -p $(@D); \
 
 # LANE SOURCES
 LANE_RTL ?= $(addprefix rtl/common/,clock_gate.sv sram_256x64.sv sram_256x128.sv) $(sort $(wildcard rtl/lane/*.sv))
-LANE_FUNC_SDC := constraints/ops_lane_func.sdc
+LANE_FUNC_SDC := $(CONSTRAINTS)/ops_lane_func.sdc
 LANE_SLOW_LIBS := $(shell echo 'source flow/common/kit.tcl; puts [concat $$cell_libs(SS) $$macro_libs]' | tclsh)
 LANE_SETUP := flow/common/kit.tcl flow/common/setup.tcl flow/common/checks.tcl flow/ops_lane/setup.tcl \
-  $(LANE_FUNC_SDC)
+  $(LANE_FUNC_SDC) $(FLOW_GRADE)
 
 # LANE SYNTHESIS
 $(LANE)/synth/ops_lane.v: $(LANE)/stamps/synth
@@ -148,7 +154,7 @@ lane-ir: $(LANE_FINAL)/ops_lane.odb
 SIGNOFF_FLAGS ?=
 
 early-lane: $(LANE)/7_detail_place.odb
-	signoff run signoff/ops_lane.toml --early $(LANE)/7_detail_place.def
+	signoff run $(LANE_CONFIG) --early $(LANE)/7_detail_place.def
 
 # The whole sign-off of the finished lane, then the project's own checks on it. Every step runs,
 # and the target fails if any of them failed. The timing groups alone take a few minutes between
@@ -157,14 +163,14 @@ LANE_SIGNOFF_TIMING := slack,electrical,clocks,sdc,constrained,exceptions
 
 signoff-lane: lane-final lane-views
 	@status=0; \
-	signoff run signoff/ops_lane.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lane_full || status=1; \
+	signoff run $(LANE_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/lane_full || status=1; \
 	$(call scan_shift,run --top ops_lane --netlist $(LANE_FINAL)/ops_lane.v --work $(SCAN)/lane) || status=1; \
 	$(call vt_mix,$(LANE_FINAL)/ops_lane.def) || status=1; \
 	$(call hold_buffers,$(LANE_FINAL)/ops_lane.def) || status=1; \
 	exit $$status
 
 signoff-lane-timing: lane-final
-	signoff run signoff/ops_lane.toml --only $(LANE_SIGNOFF_TIMING) -j 8 --out $(BUILD)/signoff/lane_timing
+	signoff run $(LANE_CONFIG) --only $(LANE_SIGNOFF_TIMING) -j 8 --out $(BUILD)/signoff/lane_timing
 
 # FUNCTION
 # The model's self-tests, and the sign-off's bench and mutant checks of each level's RTL.
@@ -173,10 +179,10 @@ model-test:
 	python3 model/test_model.py
 
 function-lane:
-	signoff run signoff/ops_lane.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/function_lane
+	signoff run $(LANE_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/function_lane
 
 function-top:
-	signoff run signoff/ops_top.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/function_top
+	signoff run $(TOP_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/function_top
 
 # TARGETS
 lane: lane-final lane-views
@@ -214,8 +220,8 @@ release: signoff
 
 release-runs:
 	@status=0; \
-	signoff run signoff/ops_lane.toml --release -j 8 --out $(BUILD)/signoff/lane_release || status=1; \
-	signoff run signoff/ops_top.toml --release -j 8 --out $(BUILD)/signoff/top_release || status=1; \
+	signoff run $(LANE_CONFIG) --release -j 8 --out $(BUILD)/signoff/lane_release || status=1; \
+	signoff run $(TOP_CONFIG) --release -j 8 --out $(BUILD)/signoff/top_release || status=1; \
 	signoff run signoff/ops_top_eco_margin.toml --release -j 8 --out $(BUILD)/signoff/eco_margin_release || status=1; \
 	exit $$status
 

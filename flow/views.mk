@@ -46,7 +46,7 @@ $(VIEWS)/$(1)/$(1)_%.sdc: $(VIEWS)/stamps/$(1)_sdc_%
 	@FLOW_MODE=$$* $$(call place_and_route,$(1),flow/common/hand_off_sdc.tcl,$(2),$$@,$(VIEW_REPORTS)/$(1)_sdc_$$*.log) \
 	  || { tail -20 $(VIEW_REPORTS)/$(1)_sdc_$$*.log; exit 1; }
 
-$(VIEWS)/stamps/$(1)_sdc_%: FORCE $(2) constraints/$(1)_%.sdc flow/common/hand_off_sdc.tcl flow/common/kit.tcl tools/tools.mk \
+$(VIEWS)/stamps/$(1)_sdc_%: FORCE $(2) $(CONSTRAINTS)/$(1)_%.sdc flow/common/hand_off_sdc.tcl flow/common/kit.tcl tools/tools.mk \
   $(TOP_LANE_VIEWS)/ops_lane_SS.lib
 	@$$(call stamp,$$^,$$* $$(call place_and_route,$(1),flow/common/hand_off_sdc.tcl,$(2),,))
 endef

@@ -135,7 +135,7 @@ CHECK_FLAT ?= $(CHECK_TOP_DIR)/flat
 CHECK_LANE_LEF ?= $(or $(TOP_LANE_VIEWS),$(CHECK_LANE_DIR)/views)/ops_lane.lef
 BUDGETS := $(CHECKS)/port_budgets
 BUDGET_TABLES := $(foreach mode,func shift,$(foreach corner,SS FF,flat_ports_$(mode)_$(corner).tsv))
-port_budgets = python3 scripts/check_port_budgets.py --budgets signoff/ops_lane.toml --lef $(CHECK_LANE_LEF) \
+port_budgets = python3 scripts/check_port_budgets.py --budgets $(LANE_CONFIG) --lef $(CHECK_LANE_LEF) \
   --clock clk $(foreach mode,func shift,$(foreach corner,SS FF,--table $(mode):$(corner):$(1)/flat_ports_$(mode)_$(corner).tsv))
 
 check-port-budgets:

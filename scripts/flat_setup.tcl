@@ -29,7 +29,7 @@ foreach lane $lanes { read_spef -path $lane $::env(FLAT_LANE_SPEF) }
 # CONSTRAINTS
 # The top's constraints hold for the whole design. The lanes' SRAMs add their own derates.
 set ::clock_tree_built 1
-read_sdc constraints/ops_top_$::env(FLAT_MODE).sdc
+read_sdc $constraints_dir/ops_top_$::env(FLAT_MODE).sdc
 set lane_srams [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
 set_timing_derate -early 0.90 -cell_delay $lane_srams
 set_timing_derate -late 1.10 -cell_delay $lane_srams

@@ -12,6 +12,6 @@ foreach file $libraries { read_liberty $file }
 read_db $::env(FLOW_IN)
 
 set ::clock_tree_built 1
-read_sdc constraints/${design}_$::env(FLOW_MODE).sdc
+read_sdc $constraints_dir/${design}_$::env(FLOW_MODE).sdc
 set_propagated_clock [all_clocks]
 write_sdc $::env(FLOW_OUT)

@@ -42,3 +42,7 @@ set scan_twins {
 set tap_cell TAPCELL_ASAP7_75t_R
 set tie_cells {TIEHIx1_ASAP7_75t_R H TIELOx1_ASAP7_75t_R L}
 set scan_buffer BUFx2_ASAP7_75t_R
+
+# CONSTRAINTS
+# A speed grade keeps its constraints in a folder of its own, which FLOW_CONSTRAINTS names.
+set constraints_dir [expr {[info exists ::env(FLOW_CONSTRAINTS)] ? $::env(FLOW_CONSTRAINTS) : "constraints"}]

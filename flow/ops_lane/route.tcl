@@ -27,7 +27,8 @@ report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/route_glo
 
 # Detailed routing starts only with setup within 2% of the period at SS.
 set worst [expr {1e12 * [sta::worst_slack_scene [sta::find_scene SS] max]}]
-if {$worst < -25} { error [format "setup misses by %.1f ps on global routes, too far for detailed routing" $worst] }
+set gate [expr {[get_property [get_clocks clk] period] / 50.0}]
+if {$worst < -$gate} { error [format "setup misses by %.1f ps on global routes, too far for detailed routing" $worst] }
 
 # DETAILED ROUTE
 detailed_route -top_routing_layer M6 -output_drc $reports/route_drc.rpt -verbose 1

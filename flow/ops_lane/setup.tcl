@@ -1,5 +1,6 @@
+source flow/common/kit.tcl
 set design ops_lane
-set sdc_file constraints/ops_lane_func.sdc
+set sdc_file $constraints_dir/ops_lane_func.sdc
 set top_routing_layer M6
 set scan_chains 4
 set macro_orientations {R0 MY}
@@ -23,3 +24,7 @@ set m6_strap_offset 2.148
 # The first 0.6 um inside the port edge is left to the top on M5 and M6, so that its vias onto the
 # M5 pins have room for their enclosures. The lane reaches each pin from M4.
 set port_strip_depth 0.6
+
+# SPEED GRADE
+# A grade's own settings, in the file that FLOW_GRADE names, take the place of those above.
+if {[info exists ::env(FLOW_GRADE)]} { source $::env(FLOW_GRADE) }

@@ -26,11 +26,12 @@ report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/global_ro
 flow_check_threshold_mix $reports/global_route_thresholds.rpt
 
 # Detailed routing starts only with setup within 2% of the period at SS and hold met at both corners.
+set gate [expr {[get_property [get_clocks clk] period] / 50.0}]
 foreach corner {SS FF} {
   set scene [sta::find_scene $corner]
   set setup [expr {1e12 * [sta::worst_slack_scene $scene max]}]
   set hold [expr {1e12 * [sta::worst_slack_scene $scene min]}]
-  if {$setup < -25 || $hold < -5} {
+  if {$setup < -$gate || $hold < -5} {
     error [format "%s setup %.1f ps and hold %.1f ps on global routes, too far for detailed routing" $corner $setup $hold]
   }
 }

@@ -7,12 +7,12 @@ TOP := $(BUILD)/ops_top
 # TOP SOURCES
 # The lane is a hardened block here: ops_lane.sv gives its ports, and its views give its timing.
 TOP_RTL ?= $(sort $(wildcard rtl/common/*.sv)) rtl/lane/ops_lane.sv $(sort $(wildcard rtl/top/*.sv))
-TOP_FUNC_SDC := constraints/ops_top_func.sdc
-TOP_SHIFT_SDC := constraints/ops_top_shift.sdc
+TOP_FUNC_SDC := $(CONSTRAINTS)/ops_top_func.sdc
+TOP_SHIFT_SDC := $(CONSTRAINTS)/ops_top_shift.sdc
 export TOP_LANE_VIEWS ?= $(LANE)/views
 TOP_LANE_FILES := $(TOP_LANE_VIEWS)/ops_lane.lef $(TOP_LANE_VIEWS)/ops_lane_SS.lib $(TOP_LANE_VIEWS)/ops_lane_FF.lib
 TOP_SETUP := flow/common/kit.tcl flow/common/checks.tcl flow/ops_top/setup.tcl flow/ops_top/settings.tcl \
-  $(TOP_FUNC_SDC) tools/tools.mk $(TOP_LANE_FILES)
+  $(TOP_FUNC_SDC) tools/tools.mk $(TOP_LANE_FILES) $(FLOW_GRADE) $(TOP_GRADE_FILES)
 
 # TOP SYNTHESIS
 $(TOP)/synth/ops_top.v: $(TOP)/stamps/synth
@@ -99,7 +99,7 @@ TOP_LANE_NETLIST ?= $(LANE)/final/ops_lane.v
 flat_inputs = FLAT_MODE=$(1) FLAT_CORNERS='$(2)' FLAT_TOP_NETLIST=$(TOP_FINAL)/ops_top.v \
   FLAT_TOP_SPEF=$(TOP_FINAL)/ops_top.spef FLAT_LANE_NETLIST=$(TOP_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT)/ops_lane.spef
 FLAT_INPUTS := $(TOP_FINAL)/ops_top.v $(TOP_FINAL)/ops_top.spef $(TOP_LANE_NETLIST) $(FLAT)/ops_lane.spef \
-  scripts/flat_setup.tcl constraints/ops_top_func.sdc constraints/ops_top_shift.sdc
+  scripts/flat_setup.tcl $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC)
 
 $(FLAT)/ops_lane.spef: $(TOP_LANE_DB) flow/ops_top/lane_parasitics.tcl
 	@echo "ops_top: lane parasitics"
@@ -191,7 +191,7 @@ top-floorplan-final-bad:
 
 # TOP SIGN-OFF
 early-top: $(TOP)/7_detail_place.odb $(LANE_VIEWS)
-	signoff run signoff/ops_top.toml --early $(TOP)/7_detail_place.def
+	signoff run $(TOP_CONFIG) --early $(TOP)/7_detail_place.def
 
 # The whole sign-off of the finished top, then the project's own checks on it. Every step runs,
 # and the target fails if any of them failed. The timing groups alone take a few minutes between
@@ -200,7 +200,7 @@ TOP_SIGNOFF_TIMING := slack,electrical,clocks,sdc,constrained,exceptions
 
 signoff-top: top-final top-gds
 	@status=0; \
-	signoff run signoff/ops_top.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/top_full || status=1; \
+	signoff run $(TOP_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/top_full || status=1; \
 	$(MAKE) --no-print-directory top-clock-report || status=1; \
 	$(MAKE) --no-print-directory top-flat-timing || status=1; \
 	$(MAKE) --no-print-directory top-ir || status=1; \
@@ -218,7 +218,7 @@ signoff-top: top-final top-gds
 	exit $$status
 
 signoff-top-timing: top-final top-gds
-	signoff run signoff/ops_top.toml --only $(TOP_SIGNOFF_TIMING) -j 8 --out $(BUILD)/signoff/top_timing
+	signoff run $(TOP_CONFIG) --only $(TOP_SIGNOFF_TIMING) -j 8 --out $(BUILD)/signoff/top_timing
 
 signoff: signoff-top
 

@@ -1,9 +1,13 @@
-set design ops_top
-set sdc_file constraints/ops_top_func.sdc
-
 source flow/common/kit.tcl
 source flow/common/checks.tcl
 source flow/ops_top/settings.tcl
+set design ops_top
+set sdc_file $constraints_dir/ops_top_func.sdc
+
+# SPEED GRADE
+# A grade's own settings, in the file that FLOW_GRADE names, take the place of those above.
+if {[info exists ::env(FLOW_GRADE)]} { source $::env(FLOW_GRADE) }
+
 set_thread_count $::env(FLOW_THREADS)
 set reports $::env(FLOW_REPORTS)
 file mkdir $reports

@@ -111,7 +111,7 @@ set ::clock_tree_built 1
 flow_strict_queries
 rename set_driving_cell sdc_set_driving_cell
 proc set_driving_cell {args} {}
-read_sdc constraints/ops_top_func.sdc
+read_sdc $constraints_dir/ops_top_func.sdc
 rename set_driving_cell {}
 rename sdc_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
