@@ -209,6 +209,7 @@ include flow/views.mk
 # OWN CHECKS
 # Four-state reset, scan shift, threshold mix and hold-buffer area, each also run on a damaged input.
 include scripts/checks.mk
+include flow/ops_top/pins.mk
 .PHONY: checks-ci
 checks-ci: checks
 

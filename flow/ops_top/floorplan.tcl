@@ -198,11 +198,9 @@ foreach inst [$block getInsts] {
 # PINS
 # clk takes the M5 track on the die's vertical centerline. Ingress and egress pins stay within
 # the arm and the south pins within the channel, so that none of their wires crosses a lane.
-lassign [track_grid $pin_layer_vertical] offset pitch
-set center [ord::microns_to_dbu [expr {$die_width / 2}]]
-set clk_x [ord::dbu_to_microns [expr {$offset + round(($center - $offset) / double($pitch)) * $pitch}]]
-place_pin -pin_name clk -layer $pin_layer_vertical -location [list $clk_x 0.120] -pin_size {0.024 0.240}
-
+# A speed grade that keeps an earlier release's pins sources instead the place_pin commands
+# written from that release's pin table, in the file that pin_placement names, because the pin
+# placer would not give the same positions again.
 proc port_names {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -213,12 +211,21 @@ proc port_names {patterns} {
 }
 set channel_west [expr {$margin_x + $lane_width}]
 set channel_east [expr {$die_width - $margin_x - $lane_width}]
-set pin_arm [format "%.3f-%.3f" [expr {$arm_bottom + 2}] [expr {$arm_top - 2}]]
-set_io_pin_constraint -pin_names [port_names $west_ports] -region left:$pin_arm
-set_io_pin_constraint -pin_names [port_names $east_ports] -region right:$pin_arm
-set_io_pin_constraint -pin_names [lsearch -all -inline -not [port_names $south_ports] clk] \
-  -region [format "bottom:%.3f-%.3f" [expr {$channel_west + 0.5}] [expr {$channel_east - 0.5}]]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+if {[info exists pin_placement]} {
+  source $pin_placement
+} else {
+  lassign [track_grid $pin_layer_vertical] offset pitch
+  set center [ord::microns_to_dbu [expr {$die_width / 2}]]
+  set clk_x [ord::dbu_to_microns [expr {$offset + round(($center - $offset) / double($pitch)) * $pitch}]]
+  place_pin -pin_name clk -layer $pin_layer_vertical -location [list $clk_x 0.120] -pin_size {0.024 0.240}
+
+  set pin_arm [format "%.3f-%.3f" [expr {$arm_bottom + 2}] [expr {$arm_top - 2}]]
+  set_io_pin_constraint -pin_names [port_names $west_ports] -region left:$pin_arm
+  set_io_pin_constraint -pin_names [port_names $east_ports] -region right:$pin_arm
+  set_io_pin_constraint -pin_names [lsearch -all -inline -not [port_names $south_ports] clk] \
+    -region [format "bottom:%.3f-%.3f" [expr {$channel_west + 0.5}] [expr {$channel_east - 0.5}]]
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+}
 flow_check_macros {R0 MY MX R180}
 
 # ROWS AND TAPS
