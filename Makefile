@@ -143,6 +143,7 @@ lane-equivalence: $(LANE_EQ)/in/net.v $(LANE_EQ)/in/ref.v
 
 # LANE POWER GRID
 # Static drop of the finished lane with every M6 strap as a source, against the lane's 1% share.
+# A step of the grid's design, as top-ir is: the sign-off's ir check gives the result.
 lane-ir: $(LANE_FINAL)/ops_lane.odb
 	@echo "ops_lane: static IR drop"
 	@$(call place_and_route,ops_lane,flow/ops_lane/ir.tcl,$<,,$(LANE)/reports/ir.log) \

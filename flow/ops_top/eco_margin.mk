@@ -110,6 +110,7 @@ eco-margin-chains-bad: $(ECO_MARGIN_FINAL)/ops_top.odb
 	@$(call expect_failure,$(call chain_balance,$(ECO_MARGIN)/checks/chains_damaged.rpt),CHAIN BALANCE FAIL,$(ECO_MARGIN)/checks/chains_bad.log)
 
 # STATIC IR DROP
+# A step of the grid's design, as top-ir is, outside the sign-off.
 eco-margin-ir: $(ECO_MARGIN_FINAL)/ops_top.odb flow/ops_top/ir.tcl
 	@echo "eco_margin: static IR drop"
 	@TOP_LANE_POWER_REPORT=$(TOP_LANE_POWER_REPORT) TOP_BUMPS=$(TOP) \
@@ -155,7 +156,6 @@ signoff-eco-margin: eco-margin
 	$(MAKE) --no-print-directory eco-margin-chains eco-margin-chains-bad || status=1; \
 	$(MAKE) --no-print-directory $(ECO_MARGIN_OVERRIDES) top-clock-report || status=1; \
 	$(MAKE) --no-print-directory $(ECO_MARGIN_OVERRIDES) top-flat-timing || status=1; \
-	$(MAKE) --no-print-directory eco-margin-ir || status=1; \
 	$(MAKE) --no-print-directory check-scan-top CHECK_TOP_NETLIST=$(ECO_MARGIN_FINAL)/ops_top.v SCAN=$(ECO_MARGIN)/checks/scan_shift || status=1; \
 	$(MAKE) --no-print-directory check-xprop XPROP_DESIGN=designs/ops_top_eco_margin.json XPROP=$(ECO_MARGIN)/checks/xprop || status=1; \
 	$(call vt_mix,$(ECO_MARGIN_FINAL)/ops_top.def --block ops_lane) || status=1; \

@@ -137,7 +137,9 @@ top-clock-report: $(FLAT)/clock_report.rpt
 
 # STATIC IR DROP
 # The finished grid with the bumps as sources, against the top's 2% share. Each lane carries the
-# power of the lane's own sign-off run.
+# power of the lane's own sign-off run. This is a step of the grid's design: it reads the grid
+# otherwise than the sign-off's ir check (0.67% against 1.41% at VSS in release 1.2), so the
+# sign-off's figure is the result, and make signoff does not pass or fail on this one.
 TOP_LANE_POWER_REPORT ?= $(BUILD)/signoff/lane_full/report.json
 top-ir: $(TOP_FINAL)/ops_top.odb flow/ops_top/ir.tcl
 	@echo "ops_top: static IR drop"
@@ -203,7 +205,6 @@ signoff-top: top-final top-gds
 	signoff run $(TOP_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/top_full || status=1; \
 	$(MAKE) --no-print-directory top-clock-report || status=1; \
 	$(MAKE) --no-print-directory top-flat-timing || status=1; \
-	$(MAKE) --no-print-directory top-ir || status=1; \
 	$(MAKE) --no-print-directory check-scan-top CHECK_TOP_NETLIST=$(TOP_FINAL)/ops_top.v || status=1; \
 	$(call vt_mix,$(TOP_FINAL)/ops_top.def --block ops_lane) || status=1; \
 	$(call hold_buffers,$(TOP_FINAL)/ops_top.def --block ops_lane) || status=1; \
