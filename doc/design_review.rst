@@ -144,3 +144,68 @@ slot, and a reset during a stored copy that the margin caused.
      - low
      - A new flop joins the shortest whole chain, lane part included, after the nearest flop of its spine segment. The chains end at 1,441 and 1,442 flops.
      - ECO chain report; scan shift on the ECO netlist
+
+900 MHz speed grade
+-------------------
+
+The plan of the 900 MHz grade (``doc/speed_grade.rst``) was reviewed
+against the requirements before the work was planned, which gave G1 to G5.
+A reviewer with no part in it then worked concrete cases through the plan
+on release 1.2's layouts: the forward pass's loop and its relaxation slots
+at SS, ring hops and lane-to-top links at FF on different H-tree branches
+with every data cell made SLVT, an ingress beat at 600 ps of input delay,
+and the IR map at 900 MHz with each lane at its own power. That gave H1 to
+H3. The ring hops and links keep at least +33.0 ps of hold at FF with every
+cell SLVT, the ingress paths keep +130.7 ps of setup at SS, ``rst_n`` keeps
+about +344 ps under its new bound, and the worst drop at 900 MHz is 1.59%
+at the SW lane, so these cases gave no finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - The pending list allows any row, so a row for the released 800 MHz lane, base top or ECO top would set aside their bench or mutants while the grade is worked on.
+     - high
+     - No pending row names a released configuration, and the release runs of all five configurations admit no open item.
+     - ``make release``; ``signoff/pending``
+   * - G2
+     - The pin placer moves the top's pins when its inputs change (release 1.1 moved the west and east data pins with no script change), so the grade's abstract would differ from release 1.2's.
+     - high
+     - The grade's floorplan places every signal pin from release 1.2's pin table. The pins are compared with the table right after the grid stage, and the final abstract with release 1.2's.
+     - ``make top-pins-check`` and ``grade-900-lef-compare``, each with its damaged copy
+   * - G3
+     - The patched bench's expected outputs come from the model and its patch, and a grade design file could drop a run, so a locked bench alone fixes nothing.
+     - medium
+     - Model, model patch, bench, cases and the released design files are locked. The grade's design files must equal the released ones but for the clock period and its SDC, and the lane's extra bench must be the same.
+     - sign-off ``lock``; ``make grade-900-designs`` and ``grade-900-designs-bad``
+   * - G4
+     - The byte-for-byte comparison of the 800 MHz layouts had no reference in a clean checkout, so it could not run.
+     - medium
+     - The SHA-256 of release 1.2's lane, base top and ECO top DEF and GDS from a clean build are committed, and the release run compares the rebuilt files with them.
+     - ``runs/release_1_2.sha256``; ``make release-1-2-sums`` and its damaged copy
+   * - G5
+     - ``rst_n``'s bound of 650 ps with the board's 600 ps fills one 1,250 ps cycle but overruns a 1,111 ps cycle by 139 ps, and no sign-off check reads it.
+     - medium
+     - The grade's SDC bounds it to 511 ps in both modes. Every other absolute figure of the constraints and flow settings was checked at the new period.
+     - sign-off ``slack`` of ``ops_top_900``; ``doc/speed_grade.rst``
+   * - H1
+     - The forward pass loop's +223.9 ps at SS depends on release 1.2's threshold choice. Its worst path (``u_relax.slot_cost[1][0]`` to ``price_cost3[12]``, 21 cells) has 16 SLVT and 3 LVT cells. With those 19 cells at RVT on the same layout and extraction, it reads -164.1 ps at 1,111 ps (+222.7 ps as placed). The grade is synthesized again with its own threshold and repair settings. The plan's threshold work names only the hash, trace and match cones, and it says the loop needs nothing, so nothing keeps these cells fast.
+     - high
+     - The loop cone keeps whatever thresholds the grade's synthesis and repair give it, and the finished lane must keep 100 ps on the loop at SS. ``make lane-relax-report`` reads the loop, the paths out of the loop registers and the slot update on the finished lane in ``make signoff``, and fails below 100 ps. Its damaged copy makes the worst loop path's cells three times slower and must fail. The grade's lane has +187.6 ps on the loop and out of it.
+     - ``make lane-relax-report`` and ``lane-relax-report-bad`` in the lane sign-off; sign-off ``slack``
+   * - H2
+     - The plan's loop figure leaves out the 32 relaxation slots. Each cycle, every slot compares the price registers with its pending arrival and is updated in place, or shifted on ``accept``. ``price_cost4[2]`` to ``slot_offset[12][9]`` (21 cells, all RVT) has +46.0 ps at SS in the lane alone, or about +39 ps flat after the plan's 7 ps. 379 slot endpoints lie under +100 ps. That is below the plan's own +100 ps trigger for grouping, but the plan says that no grouping, sizing or buffering is needed.
+     - medium
+     - The slot update (price registers to slot registers) is its own class in the same report, with the same 100 ps floor. The grade's lane has +108.7 ps there, so no grouping was needed.
+     - ``make lane-relax-report``; flat timing at SS
+   * - H3
+     - The lane power for the top's grid step, used when no lane sign-off run exists, is 34 mW. That is release 1.2's 30 mW scaled by 900/800, and 30 mW was already below release 1.2's own 34.89 mW. At 1,111 ps the lane draws 39.14 mW, so the step loads each lane 5.1 mW light (20.6 mW over four lanes) and reads the top's drop about 13% low on the lane loads.
+     - low
+     - The grade's top takes 40 mW a lane in its grid step when no lane run gives the power. The result is the sign-off's ``ir`` check, which loads each lane with its own run's power.
+     - sign-off ``ir`` of ``ops_top_900``; ``flow/grade_900/settings.tcl``
