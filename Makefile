@@ -13,7 +13,8 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .SECONDARY:
 .SUFFIXES:
-.PHONY: all ci lane lane-ci lane-place lane-final lane-views lane-equivalence lane-ir early-lane clean-lane \
+.PHONY: all ci lane lane-ci lane-place lane-final lane-views lane-equivalence lane-ir lane-relax-report lane-relax-report-bad \
+  early-lane clean-lane \
   signoff signoff-lane signoff-lane-timing FORCE
 
 all: lane
@@ -150,6 +151,23 @@ lane-ir: $(LANE_FINAL)/ops_lane.odb
 	  || { tail -30 $(LANE)/reports/ir.log; exit 1; }
 	@grep -h "Net\|Percentage drop" $(LANE)/reports/ir.rpt
 
+# RELAXATION CLASSES
+# The settle loop and the slot update of the forward pass on the finished lane, each with at
+# least 100 ps at SS. The damaged copy slows the worst loop path's cells threefold and must fail.
+relax_report = $(1) $(call place_and_route,ops_lane,scripts/relax_report.tcl,$(LANE_FINAL)/ops_lane.odb,$(2),$(3))
+
+lane-relax-report: $(LANE_FINAL)/ops_lane.odb
+	@mkdir -p $(LANE)/checks
+	@$(call relax_report,,$(LANE)/checks/relax.rpt,$(LANE)/checks/relax.log) \
+	  || { tail -3 $(LANE)/checks/relax.log; cat $(LANE)/checks/relax.rpt; exit 1; }
+	@cat $(LANE)/checks/relax.rpt
+	@tail -1 $(LANE)/checks/relax.log
+
+lane-relax-report-bad: $(LANE_FINAL)/ops_lane.odb
+	@mkdir -p $(LANE)/checks
+	@$(call expect_failure,$(call relax_report,RELAX_DAMAGE=1,$(LANE)/checks/relax_bad.rpt,$(LANE)/checks/relax_bad_run.log) \
+	  || { tail -3 $(LANE)/checks/relax_bad_run.log; false; },RELAX FAIL,$(LANE)/checks/relax_bad.log)
+
 # LANE SIGN-OFF
 # SIGNOFF_FLAGS reaches each level's whole run, for --record or --release.
 SIGNOFF_FLAGS ?=
@@ -168,6 +186,7 @@ signoff-lane: lane-final lane-views
 	$(call scan_shift,run --top ops_lane --netlist $(LANE_FINAL)/ops_lane.v --work $(SCAN)/lane) || status=1; \
 	$(call vt_mix,$(LANE_FINAL)/ops_lane.def) || status=1; \
 	$(call hold_buffers,$(LANE_FINAL)/ops_lane.def) || status=1; \
+	$(MAKE) --no-print-directory lane-relax-report lane-relax-report-bad || status=1; \
 	exit $$status
 
 signoff-lane-timing: lane-final
