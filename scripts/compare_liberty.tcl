@@ -55,9 +55,11 @@ read_verilog $wrapper
 link_design ops_top_wrapper
 
 # CONSTRAINTS
-# The flat design's port conditions: the same driving cell and load. The view is derated as the
-# top derates its lane views, unless the run is told to leave that out.
-set period 1250.0
+# The flat design's period and port conditions: the same driving cell and load. The view is
+# derated as the top derates its lane views, unless the run is told to leave that out.
+set sdc [open $constraints_dir/ops_top_func.sdc]
+if {![regexp {create_clock -name clk -period ([0-9.]+)} [read $sdc] -> period]} { error "no clk period in $constraints_dir/ops_top_func.sdc" }
+close $sdc
 create_clock -name clk -period $period [get_ports clk]
 set_propagated_clock [all_clocks]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
