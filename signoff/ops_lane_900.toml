@@ -30,57 +30,57 @@ load_ff = 5.0
 [[timing.port]]
 name = "fill_valid"
 modes = ["func"]
-input_ns = [0.03, 0.75]
+input_ns = [0.03, 0.34]
 
 [[timing.port]]
 name = "fill_data*"
 modes = ["func"]
-input_ns = [0.01, 0.75]
+input_ns = [0.01, 0.34]
 
 [[timing.port]]
 name = "fill_credit"
 modes = ["func"]
-output_ns = [-0.04, 0.19]
+output_ns = [-0.04, 0.23]
 
 [[timing.port]]
 name = "seq_valid"
 modes = ["func"]
-output_ns = [-0.02, 0.4]
+output_ns = [-0.02, 0.23]
 
 [[timing.port]]
 name = "seq_data*"
 modes = ["func"]
-output_ns = [-0.06, 0.4]
+output_ns = [-0.06, 0.21]
 
 [[timing.port]]
 name = "seq_bytes*"
 modes = ["func"]
-output_ns = [-0.05, 0.12]
+output_ns = [-0.06, 0.16]
 
 [[timing.port]]
 name = "seq_last"
 modes = ["func"]
-output_ns = [-0.07, 0.4]
+output_ns = [-0.07, 0.14]
 
 [[timing.port]]
 name = "seq_credit"
 modes = ["func"]
-input_ns = [0.03, 0.31]
+input_ns = [0.03, 0.33]
 
 [[timing.port]]
 name = "ring_in*"
 modes = ["func"]
-input_ns = [0.02, 0.31]
+input_ns = [0.01, 0.35]
 
 [[timing.port]]
 name = "ring_out*"
 modes = ["func"]
-output_ns = [-0.01, 0.4]
+output_ns = [-0.02, 0.3]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.03, 0.75]
+input_ns = [0.02, 0.3]
 
 # The scan inputs come from the top's own scan ports through the spine, so they carry the top's
 # input delay and the spine's wires and buffers. The spine builds scan_en's tree for slew and load
@@ -98,7 +98,7 @@ input_ns = [0.03, 0.9]
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [-0.07, 0.4]
+output_ns = [-0.07, 0.29]
 
 [[timing.port]]
 name = "*"
@@ -136,7 +136,7 @@ output_ns = [-0.06, 4.0]
 [[timing.port]]
 name = "seq_bytes*"
 modes = ["shift"]
-output_ns = [-0.05, 4.0]
+output_ns = [-0.06, 4.0]
 
 [[timing.port]]
 name = "seq_last"
@@ -151,17 +151,17 @@ input_ns = [0.03, 4.0]
 [[timing.port]]
 name = "ring_in*"
 modes = ["shift"]
-input_ns = [0.02, 4.0]
+input_ns = [0.01, 4.0]
 
 [[timing.port]]
 name = "ring_out*"
 modes = ["shift"]
-output_ns = [-0.01, 4.0]
+output_ns = [-0.02, 4.0]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["shift"]
-input_ns = [0.03, 4.0]
+input_ns = [0.02, 4.0]
 
 [[timing.port]]
 name = "scan_en"

@@ -27,42 +27,44 @@ if {![info exists ::ideal_port_drivers]} {
 
 # PORT BUDGETS
 # Every budget counts from the mean clock arrival at the lane's registers, so insertion delay cancels.
-# The outputs that the top registers at once and the scan inputs are budgeted from flat timing of
-# the whole engine, with at least 50 ps to spare, because at 1,111 ps the 800 MHz grade's
-# allowances left the lane too little of the cycle.
+# Each budget comes from the worst flat figure over the four placements and both corners of
+# release 1.2's top and of this grade's: maximums with at least 45 ps to spare, because the top's
+# figures move by up to 40 ps between its layouts, and minimums with at least 10 ps, each rounded
+# out to 10 ps. At 1,111 ps the 800 MHz grade's maximums of 750 and 1,000 ps left the lane too
+# little of the cycle.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Fill link
-set_input_delay {*}$outside -max 750 [get_ports fill_valid]
+set_input_delay {*}$outside -max 340 [get_ports fill_valid]
 set_input_delay {*}$outside -min 30 [get_ports fill_valid]
-set_input_delay {*}$outside -max 750 [get_ports {fill_data[*]}]
+set_input_delay {*}$outside -max 340 [get_ports {fill_data[*]}]
 set_input_delay {*}$outside -min 10 [get_ports {fill_data[*]}]
-set_output_delay {*}$outside -max 190 [get_ports fill_credit]
+set_output_delay {*}$outside -max 230 [get_ports fill_credit]
 set_output_delay {*}$outside -min -40 [get_ports fill_credit]
 
 # Sequence link
 # A negative minimum asks the lane to hold the output that long after its mean clock edge.
-set_output_delay {*}$outside -max 400 [get_ports seq_valid]
+set_output_delay {*}$outside -max 230 [get_ports seq_valid]
 set_output_delay {*}$outside -min -20 [get_ports seq_valid]
-set_output_delay {*}$outside -max 400 [get_ports {seq_data[*]}]
+set_output_delay {*}$outside -max 210 [get_ports {seq_data[*]}]
 set_output_delay {*}$outside -min -60 [get_ports {seq_data[*]}]
-set_output_delay {*}$outside -max 120 [get_ports {seq_bytes[*]}]
-set_output_delay {*}$outside -min -50 [get_ports {seq_bytes[*]}]
-set_output_delay {*}$outside -max 400 [get_ports seq_last]
+set_output_delay {*}$outside -max 160 [get_ports {seq_bytes[*]}]
+set_output_delay {*}$outside -min -60 [get_ports {seq_bytes[*]}]
+set_output_delay {*}$outside -max 140 [get_ports seq_last]
 set_output_delay {*}$outside -min -70 [get_ports seq_last]
-set_input_delay {*}$outside -max 310 [get_ports seq_credit]
+set_input_delay {*}$outside -max 330 [get_ports seq_credit]
 set_input_delay {*}$outside -min 30 [get_ports seq_credit]
 
 # Ring
-set_input_delay {*}$outside -max 310 [get_ports {ring_in[*]}]
-set_input_delay {*}$outside -min 20 [get_ports {ring_in[*]}]
-set_output_delay {*}$outside -max 400 [get_ports {ring_out[*]}]
-set_output_delay {*}$outside -min -10 [get_ports {ring_out[*]}]
+set_input_delay {*}$outside -max 350 [get_ports {ring_in[*]}]
+set_input_delay {*}$outside -min 10 [get_ports {ring_in[*]}]
+set_output_delay {*}$outside -max 300 [get_ports {ring_out[*]}]
+set_output_delay {*}$outside -min -20 [get_ports {ring_out[*]}]
 
 # Reset
-set_input_delay {*}$outside -max 750 [get_ports rst_n]
-set_input_delay {*}$outside -min 30 [get_ports rst_n]
+set_input_delay {*}$outside -max 300 [get_ports rst_n]
+set_input_delay {*}$outside -min 20 [get_ports rst_n]
 
 # Scan
 # A lane's scan_in and scan_en come from the top's own scan ports, whose input delay is 600 ps,
@@ -73,5 +75,5 @@ set_input_delay {*}$outside -max 1150 [get_ports scan_en]
 set_input_delay {*}$outside -min 30 [get_ports scan_en]
 set_input_delay {*}$outside -max 900 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 30 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 400 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 290 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min -70 [get_ports {scan_out[*]}]

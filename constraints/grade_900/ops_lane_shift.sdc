@@ -30,7 +30,8 @@ if {![info exists ::ideal_port_drivers]} {
 # Every budget counts from the mean clock arrival at the lane's registers, so insertion delay cancels.
 # Shift runs at 100 MHz and gives the top 40% of the period on every port. The scan inputs get
 # 45%, because they reach the lane from the top's own scan ports, which take 40%, through the
-# spine. Hold does not depend on the period, so the minimums are the functional ones.
+# spine. The shift clock is that of the 800 MHz grade. Hold does not depend on the period, so the
+# minimums are this grade's functional ones.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -48,7 +49,7 @@ set_output_delay {*}$outside -min -20 [get_ports seq_valid]
 set_output_delay {*}$outside -max 4000 [get_ports {seq_data[*]}]
 set_output_delay {*}$outside -min -60 [get_ports {seq_data[*]}]
 set_output_delay {*}$outside -max 4000 [get_ports {seq_bytes[*]}]
-set_output_delay {*}$outside -min -50 [get_ports {seq_bytes[*]}]
+set_output_delay {*}$outside -min -60 [get_ports {seq_bytes[*]}]
 set_output_delay {*}$outside -max 4000 [get_ports seq_last]
 set_output_delay {*}$outside -min -70 [get_ports seq_last]
 set_input_delay {*}$outside -max 4000 [get_ports seq_credit]
@@ -56,13 +57,13 @@ set_input_delay {*}$outside -min 30 [get_ports seq_credit]
 
 # Ring
 set_input_delay {*}$outside -max 4000 [get_ports {ring_in[*]}]
-set_input_delay {*}$outside -min 20 [get_ports {ring_in[*]}]
+set_input_delay {*}$outside -min 10 [get_ports {ring_in[*]}]
 set_output_delay {*}$outside -max 4000 [get_ports {ring_out[*]}]
-set_output_delay {*}$outside -min -10 [get_ports {ring_out[*]}]
+set_output_delay {*}$outside -min -20 [get_ports {ring_out[*]}]
 
 # Reset
 set_input_delay {*}$outside -max 4000 [get_ports rst_n]
-set_input_delay {*}$outside -min 30 [get_ports rst_n]
+set_input_delay {*}$outside -min 20 [get_ports rst_n]
 
 # Scan
 set_input_delay {*}$outside -max 4500 [get_ports scan_en]
