@@ -108,7 +108,7 @@ Port             Dir    1.2, max/min   Flat, max/min     1.3, max/min
 ``fill_data``    in     750 / 10       285.4 / 39.7      340 / 10
 ``seq_credit``   in     310 / 30       230.6 / 45.2      330 / 30
 ``ring_in``      in     310 / 20       293.5 / 31.4      350 / 10
-``rst_n``        in     750 / 30       253.2 / 43.2      300 / 20
+``rst_n``        in     750 / 30       253.2 / 43.2      310 / 20
 ``scan_in``      in     1,000 / 30     851.5 / 50.7      900 / 30
 ``fill_credit``  out    190 / -40      176.4 / -11.2     230 / -40
 ``seq_valid``    out    750 / -20      113.6 / -9.5      230 / -20

@@ -80,7 +80,7 @@ output_ns = [-0.02, 0.3]
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.02, 0.3]
+input_ns = [0.02, 0.31]
 
 # The scan inputs come from the top's own scan ports through the spine, so they carry the top's
 # input delay and the spine's wires and buffers. The spine builds scan_en's tree for slew and load

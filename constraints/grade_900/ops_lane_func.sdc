@@ -63,7 +63,7 @@ set_output_delay {*}$outside -max 300 [get_ports {ring_out[*]}]
 set_output_delay {*}$outside -min -20 [get_ports {ring_out[*]}]
 
 # Reset
-set_input_delay {*}$outside -max 300 [get_ports rst_n]
+set_input_delay {*}$outside -max 310 [get_ports rst_n]
 set_input_delay {*}$outside -min 20 [get_ports rst_n]
 
 # Scan
