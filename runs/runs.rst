@@ -248,3 +248,53 @@ route and DRC from detailed route.
      - 0
      - 3,488 cells
      - ``release.rst``
+   * - 900 MHz lane, run 1, release 1.2's lane budgets
+     - before 603ad74
+     - global route, stopped
+     - -35.1
+     - -88.8
+     - +9.5 (FF)
+     - not read
+     - n/a
+     - n/a
+     - ``grade_900.rst``
+   * - 900 MHz lane, run 2, ``scan_in`` and output budgets from flat timing
+     - 603ad74
+     - GDS, whole sign-off PASS but ``record``
+     - +51.4
+     - 0
+     - +8.5 (FF)
+     - not read
+     - 0
+     - 3,476 cells
+     - ``grade_900.rst``
+   * - 900 MHz top, run 2
+     - 603ad74
+     - GDS, whole sign-off PASS but ``levels``, ``record``
+     - +94.6 (flow)
+     - 0
+     - +11.1 (FF)
+     - not read
+     - 0
+     - 3,433 cells
+     - ``grade_900.rst``
+   * - 900 MHz lane, run 4, every budget from flat timing
+     - 8268879
+     - GDS, timing groups PASS
+     - +65.2
+     - 0
+     - +7.9 (FF)
+     - 4 gcells by 1
+     - 0
+     - 3,458 cells
+     - ``grade_900.rst``
+   * - 900 MHz top, run 4
+     - 8268879
+     - GDS, timing groups PASS
+     - +111.6
+     - 0
+     - +12.6 (FF)
+     - 22 gcells by 1
+     - 0
+     - 3,428 cells
+     - ``grade_900.rst``
