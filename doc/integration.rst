@@ -3,10 +3,10 @@ Integration notes
 
 ``ops_top`` is one Chingola-OPS engine as a hard macro: the spine with its
 four staging SRAMs and the four hardened lanes (``ops_lane``) in a 2x2
-array. The chip places it eight times. It has one clock (``clk``, 800 MHz),
-one reset (``rst_n``), the 256-bit ingress stream on the west edge, the
-256-bit egress stream on the east edge, and clock, reset and 16 scan chains
-on the south edge. The ports and their behaviour are specified in
+array. The chip places it eight times. It has one clock (``clk``, 800 MHz,
+or 900 MHz in the grade of release 1.3), one reset (``rst_n``), the 256-bit
+ingress stream on the west edge, the 256-bit egress stream on the east
+edge, and clock, reset and 16 scan chains on the south edge. The ports and their behaviour are specified in
 ``interface.rst``.
 
 Layout figures are from the final layout of commit 093a7d9, whose DEF is
@@ -39,6 +39,42 @@ them. The margin was added to release 1.1's routed top as a functional ECO
 Layout and timing figures below are release 1.1's unless a row names the
 ECO. The ECO's own figures are in ``runs/eco_margin.rst`` and
 ``runs/release.rst``.
+
+Release 1.3: the 900 MHz grade
+------------------------------
+
+Release 1.3 adds a 900 MHz grade of release 1.2's engine, for buffer
+channels whose controller clock is 900 MHz (``doc/speed_grade.rst``,
+``runs/grade_900.rst``). Its function, store margin included, is release
+1.2's. Both levels were implemented again at 1,111 ps, so for chip
+integration:
+
+* The outline, the pins, their order, the supply pins and the obstructions
+  are release 1.2's. The floorplan places every signal pin from the pin
+  table below, the pins are compared with it after the grid stage (``make
+  top-pins-check``), and the grade's ``ops_top.lef`` equals release 1.2's
+  apart from its header (``make grade-900-lef-compare``). Either grade fits
+  the same hole.
+* ``clk`` runs at 900 MHz (1,111 ps). The ingress and egress budgets stay
+  600 ps in and 550 ps out. ``rst_n``'s paths inside the engine are bounded
+  to 511 ps, so that with the board's 600 ps an assertion reaches both
+  synchronizer flops within one cycle.
+* The GDS, netlist, parasitics, Liberty views and hand-off constraints are
+  the grade's own, built under ``build/grade_900/views`` by the grade's
+  sign-off (``make signoff-grade-900``). They must not be mixed with release
+  1.2's. The grade's views give a clock range of 269.2 to 358.7 ps at SS and
+  171.9 to 228.0 ps at FF, within 0.5 ps of flat timing.
+* The lanes are implemented again too, with the same abstract and pins as
+  release 1.2's lanes but their own GDS and views.
+* The scan chains keep their ports and their order through the lanes, but
+  their lengths and polarities are the grade's own (chain report of the
+  grade's top, scan shift in its sign-off).
+* An engine draws about 12% more power at 900 MHz (lane 39.1 mW against
+  34.9 mW on the sustained workload). The sign-off's IR drop of each level
+  is in ``runs/release.rst``, inside the 1% and 2% shares.
+
+The rest of these notes describe release 1.2's layout unless a row names
+the grade.
 
 Outline and origin
 ------------------
