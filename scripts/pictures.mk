@@ -1,6 +1,6 @@
 # LAYOUT PICTURES
-# Small pictures of each level's newest layout and of the ECO top for runs/ and the README, drawn by
-# OpenROAD's viewer.
+# Small pictures of each level's newest layout, the ECO top and the 900 MHz top for runs/ and the
+# README, drawn by OpenROAD's viewer.
 picture_def = $(lastword $(wildcard $(foreach stage,7_detail_place 8_cts 9_route final/$(2),$(1)/$(stage).def)))
 
 .PHONY: pictures
@@ -14,3 +14,6 @@ pictures:
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/eco_margin/final/ops_top.def PICTURE_PNG=runs/ops_top_eco_margin.png \
 	  PICTURE_LEFS=$(BUILD)/ops_lane/views/ops_lane.lef \
 	  openroad -exit -no_init -no_splash scripts/picture.tcl > $(BUILD)/picture_eco_margin.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/grade_900/ops_top/final/ops_top.def PICTURE_PNG=runs/ops_top_900.png \
+	  PICTURE_LEFS=$(BUILD)/grade_900/ops_lane/views/ops_lane.lef \
+	  openroad -exit -no_init -no_splash scripts/picture.tcl > $(BUILD)/picture_900.log 2>&1
