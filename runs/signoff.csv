@@ -12,6 +12,19 @@ ops_lane,setup_slack_ns,0.112366
 ops_lane,synth_cells,19453
 ops_lane,timed_endpoints,24614
 ops_lane,wire_length_um,158024
+ops_lane_900,bench_lane_cycles,17739
+ops_lane_900,cell_area_um2,3457.56
+ops_lane_900,core_area_um2,17478.5
+ops_lane_900,die_area_um2,17766.6
+ops_lane_900,excepted_endpoints,0
+ops_lane_900,exceptions,1
+ops_lane_900,hold_slack_ns,0.007852
+ops_lane_900,period_ns,1.111
+ops_lane_900,power_mw,39.1496
+ops_lane_900,setup_slack_ns,0.065208
+ops_lane_900,synth_cells,19573
+ops_lane_900,timed_endpoints,24614
+ops_lane_900,wire_length_um,160071
 ops_top,bench_block_cycles,4189
 ops_top,bench_lane_cycles,18148
 ops_top,cell_area_um2,3464.66
@@ -27,6 +40,22 @@ ops_top,setup_slack_ns,0.232879
 ops_top,synth_cells,14828
 ops_top,timed_endpoints,26106
 ops_top,wire_length_um,302664
+ops_top_900,bench_block_cycles,4189
+ops_top_900,bench_lane_cycles,18148
+ops_top_900,bench_margin_block_cycles,4350
+ops_top_900,cell_area_um2,3427.98
+ops_top_900,core_area_um2,103413
+ops_top_900,die_area_um2,104808
+ops_top_900,excepted_endpoints,8
+ops_top_900,exceptions,5
+ops_top_900,hold_slack_ns,0.012621
+ops_top_900,max_delays_ns,0.511
+ops_top_900,period_ns,1.111
+ops_top_900,power_mw,192.217
+ops_top_900,setup_slack_ns,0.111581
+ops_top_900,synth_cells,14690
+ops_top_900,timed_endpoints,26211
+ops_top_900,wire_length_um,297071
 ops_top_eco_margin,bench_block_cycles,4189
 ops_top_eco_margin,bench_lane_cycles,18148
 ops_top_eco_margin,bench_margin_block_cycles,4350
