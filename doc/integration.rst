@@ -67,8 +67,9 @@ integration:
 * The lanes are implemented again too, with the same abstract and pins as
   release 1.2's lanes but their own GDS and views.
 * The scan chains keep their ports and their order through the lanes, but
-  their lengths and polarities are the grade's own (chain report of the
-  grade's top, scan shift in its sign-off).
+  their lengths and polarities are the grade's own: 1,441 to 1,443 flops,
+  so the longest chain needs 1,443 shift cycles (scan shift of the release
+  run, ``runs/release.rst``).
 * An engine draws about 12% more power at 900 MHz (lane 39.1 mW against
   34.9 mW on the sustained workload). The sign-off's IR drop of each level
   is in ``runs/release.rst``, inside the 1% and 2% shares.
@@ -174,6 +175,9 @@ Static IR drop            Share        Drop, worst rail            Run
 top                       2 %          1.41 %                      top sign-off ``ir``, ``runs/release.rst``
 lane                      1 %          0.43 %                      lane sign-off ``ir``, ``runs/release.rst``
 both levels               3 %          1.84 %                      sum of the two above
+900 MHz top               2 %          1.59 %                      grade top sign-off ``ir``, ``runs/release.rst``
+900 MHz lane              1 %          0.68 %                      grade lane sign-off ``ir``, ``runs/release.rst``
+900 MHz, both levels      3 %          2.27 %                      sum of the two above
 ========================  ===========  ==========================  ==================================================
 
 The grid script's own analysis (``make top-ir``), which feeds every M9

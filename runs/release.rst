@@ -1,6 +1,77 @@
 Release runs
 ============
 
+Release 1.3 run
+---------------
+
+We cloned commit 8268879 into an empty folder beside the locked limits,
+linked ``build/`` to an empty folder and ran ``make release
+SIGNOFF_FLAGS=--record``. ``make signoff`` built release 1.1's lane and
+top, release 1.2's ECO top and both levels of the 900 MHz grade from RTL to
+GDS, and ran the sign-off command's whole run with ``--record`` at all five
+configurations, each with its own scripts. ``signoff run --release`` then
+ran at all five, and ``make release-1-2-sums`` compared the 800 MHz layouts
+with release 1.2's sums. The whole run took 173.6 minutes (10,416 s) at 4
+layout threads and 8 sign-off threads. The grade's lane and top DEFs equal
+those of the working build of 8268879 (``runs/grade_900.rst``).
+
+Verdicts
+~~~~~~~~
+
+::
+
+    SIGNOFF PASS ops_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ops_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS ops_top_eco_margin: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS ops_lane_900: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ops_top_900: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS ops_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ops_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS ops_top_eco_margin: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS ops_lane_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ops_top_900: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SUMS PASS: the lane, base top and ECO top DEF and GDS equal release 1.2's
+
+The first five lines are ``make signoff``, the next five the release runs.
+``lock`` passed in all ten. The grade's top read the grade lane's own run in
+``levels``. Its figures at sign-off: setup +111.6 ps at SS and hold
++12.6 ps, lane setup +65.2 ps and hold +7.9 ps, static drop 1.59% of the
+top's 2% share and 0.68% of the lane's 1%, power 192.2 mW for the engine and
+39.15 mW for a lane. The grade's benches alone gave the lane 99.4% of lines,
+98.4% of branches, 26 of 30 mutants and 16 of 20 control mutants, and the
+top 99.1%, 98.4%, 26 and 19, with the same survivors as the 800 MHz lane and
+ECO top.
+
+Every own script in ``make signoff`` passed at the 800 MHz configurations
+as in release 1.2, and on the grade::
+
+    RELAX PASS (lane: loop +187.6 ps, out of the loop +187.6 ps, slot update +108.7 ps)
+    SCAN SHIFT PASS: ops_lane, 4 chains of 1156, 1156, 1156, 1157 flops, 96 bits each, 17 s
+    VT MIX PASS: build/grade_900/ops_lane/final/ops_lane.def: 504 of 22800 cells SLVT (2.2%), limit 25%
+    HOLD BUFFERS PASS: build/grade_900/ops_lane/final/ops_lane.def: 141.86 of 3457.56 um2 of standard cells (4.10%), limit 10%
+    PASS  SS insertion, port to any flop             358.6 ps (at most 595)
+    PASS  SS global skew                              45.5 ps (at most 100)
+    PASS  FF global skew                              30.7 ps (at most 100)
+    setup failing endpoints 0   (flat timing, func and shift, SS and FF)
+    hold  failing endpoints 0   (flat timing, func and shift, SS and FF)
+    SCAN SHIFT PASS: ops_top, 16 chains of 1441, 1441, 1441, 1443, 1441, 1441, 1441, 1442, 1441,
+      1441, 1441, 1442, 1441, 1441, 1441, 1443 flops, 96 bits each, 107 s
+    VT MIX PASS: build/grade_900/ops_top/final/ops_top.def: 207 of 22103 cells SLVT (0.9%), limit 25%
+    HOLD BUFFERS PASS: build/grade_900/ops_top/final/ops_top.def: 212.05 of 3427.98 um2 of standard cells (6.19%), limit 10%
+    PASS  floorplan check, 0 failures
+    BUDGET PASS 179 ports of 4 lanes in 4 tables
+    PIN TABLE PASS: doc/integration_pins.rst equals the table of build/grade_900/ops_top/final/ops_top.def
+    TOP PINS PASS: the pins of build/grade_900/ops_top/3_pdn.def are those of doc/integration_pins.rst
+    XPROP PASS: build/grade_900/checks/xprop/run.log
+    LEF PASS: the 900 MHz top's abstract equals release 1.2's
+    DESIGN PASS
+
+Each of these checks that has a damaged input also failed on it as
+expected: the relaxation report, the floorplan, port budget, pin table, pin
+placement, abstract, view and design-file checks, and the layout sums. The
+own IR scripts no longer take part in ``make signoff``, and the sign-off's
+``ir`` check gives the figures above.
+
 Release 1.2 run
 ---------------
 
