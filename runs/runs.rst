@@ -298,3 +298,13 @@ route and DRC from detailed route.
      - 0
      - 3,428 cells
      - ``grade_900.rst``
+   * - all five configurations, ``make release`` from a clean checkout
+     - 8268879
+     - GDS, release PASS at all five
+     - +111.6 (900 MHz top)
+     - 0
+     - +12.6 (FF)
+     - 22 gcells by 1
+     - 0
+     - 3,428 cells
+     - ``release.rst``
