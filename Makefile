@@ -21,10 +21,11 @@ all: lane
 
 # STAMPS
 # A stamp holds the hash of its stage's inputs and command line. It is rewritten only when that
-# hash changes, so a stage runs again when the content of an input changes, not its date.
+# hash changes, so a stage runs again when the content of an input changes, not its date. Each
+# make writes its own temporary file, since CI runs several makes side by side.
 stamp = mkdir -p $(@D); \
-  { sha256sum $(sort $(filter-out FORCE,$(1))); echo '$(subst ','\'',$(2))'; } | sha256sum > $@.new; \
-  if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+  { sha256sum $(sort $(filter-out FORCE,$(1))); echo '$(subst ','\'',$(2))'; } | sha256sum > $@.$$$$.new; \
+  if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv -f $@.$$$$.new $@; fi
 
 # LANE SOURCES
 LANE_RTL ?= $(addprefix rtl/common/,clock_gate.sv sram_256x64.sv sram_256x128.sv) $(sort $(wildcard rtl/lane/*.sv))
