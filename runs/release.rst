@@ -72,6 +72,23 @@ placement, abstract, view and design-file checks, and the layout sums. The
 own IR scripts no longer take part in ``make signoff``, and the sign-off's
 ``ir`` check gives the figures above.
 
+CI
+~~
+
+One uninterrupted ``bash .ci/run`` on commit c28ee9b, in a fresh clone
+beside the locked limits with an empty ``HOME`` and nothing else running,
+passed in 960 seconds (16 minutes, ``11 passed, 0 failed``). The new steps
+are ``make grade-900-ci`` (the grade's lane through placement with its
+equivalence proof, its top placed on the lane's views, and the early
+sign-off of both) and ``make function-grade-900`` (lock, design and bench of
+both grade configurations, and the design-file comparison with its damaged
+copy). A first run on 1b39c8a failed ``function-grade-900``: it and
+``function-eco`` rewrote the ECO copy's stamp side by side, and one found
+the other's temporary file gone. c28ee9b gives each make its own temporary
+file and makes the copy once before the background runs. c28ee9b differs
+from the release commit 8268879 in records, documents, the pictures rule,
+CI and that temporary file's name, none of which the layouts read.
+
 Release 1.2 run
 ---------------
 
