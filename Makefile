@@ -224,6 +224,7 @@ FORCE:
 -include flow/ops_top/rules.mk
 -include flow/ops_top/eco_margin.mk
 -include flow/grade_900/grade.mk
+-include flow/low_power/low_power.mk
 
 # HAND-OFF VIEWS
 include flow/views.mk
@@ -247,6 +248,7 @@ release-runs:
 	signoff run $(TOP_CONFIG) --release -j 8 --out $(BUILD)/signoff/top_release || status=1; \
 	signoff run signoff/ops_top_eco_margin.toml --release -j 8 --out $(BUILD)/signoff/eco_margin_release || status=1; \
 	$(MAKE) --no-print-directory grade-900-release-runs || status=1; \
+	$(MAKE) --no-print-directory low-power-release-runs || status=1; \
 	exit $$status
 
 # INTEGRATION NOTES

@@ -3,15 +3,30 @@ source flow/ops_lane/setup.tcl
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a macro tree of their own, balanced apart from the flops,
 # which clocks them well ahead of their readers and costs hold buffers on every input. Their clock
-# pins leave the clock net here and join the register tree once it stands.
+# pins leave the clock net here and join the register tree once it stands. An SRAM whose wrapper
+# gates its clock leaves the tree at its gate's clock pin instead.
+proc sram_clock_gate {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "GCLK"} { return [$iterm getInst] }
+  }
+  return ""
+}
+
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set pin [$inst findITerm clk]
   set net [$pin getNet]
   if {$net eq "NULL"} { error "SRAM [$inst getName] has no clock" }
-  lappend sram_clocks $pin [$net getName]
-  $pin disconnect
+  set gate [sram_clock_gate $net]
+  if {$gate ne ""} {
+    set gate_pin [$gate findITerm CLK]
+    lappend sram_clocks $pin [[$gate_pin getNet] getName] $gate
+    $gate_pin disconnect
+  } else {
+    lappend sram_clocks $pin [$net getName] ""
+    $pin disconnect
+  }
 }
 
 # CLOCK TREE
@@ -26,6 +41,7 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
 # Each SRAM gets a buffer of its own at its clock pin, fed from the input of the leaf buffer that
 # stands nearest, so that it sees one buffer and a short wire as the flops of that leaf do. Hung on
 # a leaf net directly, three SRAMs stretched it to 65 um and were clocked 140 ps after the flops.
+# A gated SRAM's clock gate takes the buffer's place, beside the clock pin.
 proc tree_leaf_buffers {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -49,7 +65,7 @@ proc tree_leaf_buffers {net} {
 
 set sram_clock_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set index 0
-foreach {pin root} $sram_clocks {
+foreach {pin root gate} $sram_clocks {
   lassign [$pin getAvgXY] found x y
   set best ""
   set distance 1e12
@@ -63,6 +79,14 @@ foreach {pin root} $sram_clocks {
   }
   if {$best eq ""} { error "no leaf buffer of $root for [[$pin getInst] getName]" }
   set feed [[$best findITerm A] getNet]
+  if {$gate ne ""} {
+    [$gate findITerm CLK] connect $feed
+    $gate setLocation [expr {int($x) - [[$gate getMaster] getWidth]}] [expr {int($y)}]
+    $gate setPlacementStatus PLACED
+    puts [format "SRAM clock: %s behind its gate %s on %s, %.1f um from the leaf buffer" [[$pin getInst] getName] \
+      [$gate getName] [$feed getName] [ord::dbu_to_microns $distance]]
+    continue
+  }
   set buffer [odb::dbInst_create $block $sram_clock_buffer sram_clock_buffer_$index]
   set net [odb::dbNet_create $block sram_clock_$index]
   $net setSigType CLOCK

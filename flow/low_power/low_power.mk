@@ -1,0 +1,180 @@
+# LOW-POWER REVISION
+# The revision implements the lane and the store-margin top again at 800 MHz from the same scripts,
+# on a copy of the RTL in which each SRAM wrapper gates its macro's clock. It has its own settings,
+# sign-off configurations and build folder, in a make of its own, so the released builds never read
+# the patch.
+LOW_POWER := $(BUILD)/low_power
+LOW_POWER_SRC := $(LOW_POWER)/src
+
+ifndef FLOW_GRADE
+.PHONY: low-power-source low-power low-power-lane low-power-top low-power-make low-power-ci function-low-power \
+  low-power-gate-check low-power-gate-check-bad signoff-low-power low-power-release-runs low-power-lef-compare low-power-lef-compare-bad \
+  low-power-designs low-power-designs-bad release-1-3-sums release-1-3-sums-bad
+
+# PATCHED COPY
+# The store margin's patches, then the clock gates', apply in name order to a copy of the RTL,
+# testbench, tests and model. The test cases are generated again in the copy.
+LOW_POWER_PATCHES := $(sort $(wildcard eco/margin/*.patch)) $(sort $(wildcard eco/low_power/*.patch))
+
+$(LOW_POWER_SRC)/.applied: $(LOW_POWER)/stamps/source
+	@echo "low_power: patched copy"
+	@rm -rf $(LOW_POWER_SRC)
+	@mkdir -p $(LOW_POWER_SRC)
+	@cp -r rtl tb tests model $(LOW_POWER_SRC)/
+	@for patch in $(LOW_POWER_PATCHES); do \
+	  patch -d $(LOW_POWER_SRC) -p1 -s --no-backup-if-mismatch --reject-file=- < $$patch \
+	    || { echo "low_power: $$patch does not apply"; exit 1; }; \
+	done
+	@cd $(LOW_POWER_SRC) && python3 tests/cases/generate.py > generate.log 2>&1 \
+	  || { tail -20 generate.log; exit 1; }
+	@touch $@
+
+$(LOW_POWER)/stamps/source: FORCE $(ECO_MARGIN_BASE) $(LOW_POWER_PATCHES)
+	@$(call stamp,$^,$(LOW_POWER_PATCHES))
+
+low-power-source: $(LOW_POWER_SRC)/.applied
+
+# SOURCES
+# The lane's files and the top's, as the released levels list them, from the copy.
+LOW_POWER_LANE_RTL := $(addprefix $(LOW_POWER_SRC)/,$(LANE_RTL))
+LOW_POWER_TOP_RTL := $(addprefix $(LOW_POWER_SRC)/,$(TOP_RTL))
+
+LOW_POWER_MAKE = FLOW_GRADE=flow/low_power/settings.tcl TOP_PIN_PLACEMENT=$(LOW_POWER)/pins/pin_placement.tcl \
+  $(MAKE) --no-print-directory BUILD=$(LOW_POWER) \
+  LANE_CONFIG=signoff/ops_lane_low_power.toml TOP_CONFIG=signoff/ops_top_low_power.toml \
+  TOP_LANE_VIEWS=$(LOW_POWER)/ops_lane/views LANE_RTL='$(LOW_POWER_LANE_RTL)' TOP_RTL='$(LOW_POWER_TOP_RTL)' \
+  ECO_MARGIN=$(ECO_MARGIN) ECO_MARGIN_SRC=$(ECO_MARGIN_SRC) TOP_GRADE_FILES=$(LOW_POWER)/pins/pin_placement.tcl
+
+low-power-lane: $(LOW_POWER_SRC)/.applied
+	@$(LOW_POWER_MAKE) lane
+
+low-power-top: $(LOW_POWER_SRC)/.applied
+	@$(LOW_POWER_MAKE) lane top
+
+low-power: low-power-top
+
+# Any other target of the revision's make: make low-power-make LOW_POWER_TARGETS='top-place top-flat-timing'
+low-power-make: $(LOW_POWER_SRC)/.applied
+	@$(LOW_POWER_MAKE) $(LOW_POWER_TARGETS)
+
+# DESIGN FILES
+# The revision's design files equal the released ones but for the folder of the patched copy and
+# the SDC paths, with the same extra bench. The damaged copy drops the lane bench's last run.
+LOW_POWER_DESIGNS := --copy designs/ops_lane.json designs/ops_lane_low_power.json '' $(LOW_POWER_SRC)/ \
+  --copy designs/ops_top_eco_margin.json designs/ops_top_low_power.json $(ECO_MARGIN_SRC)/ $(LOW_POWER_SRC)/ \
+  --extra-bench signoff/ops_lane.toml signoff/ops_lane_low_power.toml
+
+low-power-designs:
+	@python3 scripts/design_compare.py $(LOW_POWER_DESIGNS)
+
+low-power-designs-bad:
+	@mkdir -p $(LOW_POWER)/checks
+	@python3 -c 'import json; d = json.load(open("designs/ops_lane_low_power.json")); d["bench"]["plusargs"].pop(); \
+	  json.dump(d, open("$(LOW_POWER)/checks/ops_lane_low_power_short.json", "w"), indent=2)'
+	@$(call expect_failure,python3 scripts/design_compare.py --copy designs/ops_lane.json \
+	  $(LOW_POWER)/checks/ops_lane_low_power_short.json '' $(LOW_POWER_SRC)/,DESIGN FAIL,$(LOW_POWER)/checks/designs_bad.log)
+
+# SRAM CLOCK GATES
+# The wrappers assert that each gate passes exactly the edges of an access or of shift. The
+# simulator checks those assertions on the workload of the lane's bench and of the top's, which
+# together reach all 32 SRAMs. The damaged copy lets one wrapper's gate pass every edge.
+LOW_POWER_GATES := $(LOW_POWER)/checks/gates
+low_power_files = { ls tests/models/*.sv; python3 -c 'import json; print("\n".join(json.load(open("$(1)"))["files"]))'; \
+  echo $(2); }
+low_power_gate_run = $(call simulate,$(1),$(2),1) $(3) > $(4) 2>&1; status=$$?; \
+  grep -E '^ERROR|BENCH' $(4) | head -5; \
+  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(4) && ! grep -q '^ERROR' $(4); then \
+    echo "GATES PASS: $(4)"; else echo "GATES FAIL: simulator exit $$status, see $(4)"; exit 1; fi
+LOW_POWER_LANE_RUN := +test=workload +case=lane_workload +seed=1 +period_ns=1.25
+LOW_POWER_TOP_RUN := +test=workload +case=workload +seed=1 +cases=$(LOW_POWER_SRC)/tests/cases +period_ns=1.25
+
+low-power-gate-check: $(LOW_POWER_SRC)/.applied
+	@mkdir -p $(LOW_POWER_GATES)
+	@$(call low_power_files,designs/ops_lane_low_power.json,tests/lane_bench/lane_tb.sv) > $(LOW_POWER_GATES)/lane.f
+	@$(call low_power_files,designs/ops_top_low_power.json,$(LOW_POWER_SRC)/tb/lz4_check.sv $(LOW_POWER_SRC)/tb/ops_tb.sv) \
+	  > $(LOW_POWER_GATES)/top.f
+	@$(call low_power_gate_run,$(LOW_POWER_GATES)/lane.f,lane_tb,$(LOW_POWER_LANE_RUN),$(LOW_POWER_GATES)/lane.log)
+	@$(call low_power_gate_run,$(LOW_POWER_GATES)/top.f,ops_tb,$(LOW_POWER_TOP_RUN),$(LOW_POWER_GATES)/top.log)
+
+low-power-gate-check-bad: $(LOW_POWER_SRC)/.applied
+	@mkdir -p $(LOW_POWER_GATES)/bad
+	@sed "s/\.enable      (ce),/.enable      (1'b1),/" $(LOW_POWER_SRC)/rtl/common/sram_256x64.sv > $(LOW_POWER_GATES)/bad/sram_256x64.sv
+	@! cmp -s $(LOW_POWER_SRC)/rtl/common/sram_256x64.sv $(LOW_POWER_GATES)/bad/sram_256x64.sv \
+	  || { echo "CHECK FAIL: sram_256x64.sv not damaged"; exit 1; }
+	@$(call low_power_files,designs/ops_lane_low_power.json,tests/lane_bench/lane_tb.sv) \
+	  | sed "s|^$(LOW_POWER_SRC)/rtl/common/sram_256x64.sv$$|$(LOW_POWER_GATES)/bad/sram_256x64.sv|" > $(LOW_POWER_GATES)/bad/lane.f
+	@grep -q "^$(LOW_POWER_GATES)/bad/sram_256x64.sv$$" $(LOW_POWER_GATES)/bad/lane.f || { echo "CHECK FAIL: damaged file not in the list"; exit 1; }
+	@$(call expect_failure,$(call low_power_gate_run,$(LOW_POWER_GATES)/bad/lane.f,lane_tb,$(LOW_POWER_LANE_RUN),$(LOW_POWER_GATES)/bad/lane.log),macro clock edges,$(LOW_POWER_GATES)/bad/expect.log)
+
+# ABSTRACT
+# The revision must fit release 1.2's hole in the chip, so its top abstract must equal release
+# 1.2's, which is the ECO top's, header aside. The damaged copy has one pin shape a grid step wider.
+LOW_POWER_LEF := $(LOW_POWER)/views/ops_top/ops_top.lef
+low_power_lef_compare = grep -v '^\#' $(1) > $(LOW_POWER)/checks/lef_low_power.lef && \
+  grep -v '^\#' $(RELEASE_1_2_LEF) > $(LOW_POWER)/checks/lef_1_2.lef && \
+  if cmp -s $(LOW_POWER)/checks/lef_low_power.lef $(LOW_POWER)/checks/lef_1_2.lef; then \
+  echo "LEF PASS: the low-power top's abstract equals release 1.2's"; \
+  else echo "LEF FAIL: the low-power top's abstract differs from release 1.2's"; exit 1; fi
+
+low-power-lef-compare: $(RELEASE_1_2_LEF) $(LOW_POWER_SRC)/.applied
+	@$(LOW_POWER_MAKE) $(LOW_POWER_LEF)
+	@mkdir -p $(LOW_POWER)/checks
+	@$(call low_power_lef_compare,$(LOW_POWER_LEF))
+
+low-power-lef-compare-bad: low-power-lef-compare
+	@awk '/^ *RECT/ && !done { $$4 = sprintf("%.3f", $$4 + 0.001); done = 1 } { print }' $(LOW_POWER_LEF) \
+	  > $(LOW_POWER)/checks/damaged.lef
+	@$(call expect_failure,$(call low_power_lef_compare,$(LOW_POWER)/checks/damaged.lef),LEF FAIL,$(LOW_POWER)/checks/lef_bad.log)
+
+# RELEASE 1.3 LAYOUTS
+# The 900 MHz lane and top must be rebuilt byte for byte as release 1.3 built them. The damaged
+# copy of the sums has one digit changed.
+release-1-3-sums:
+	@sha256sum --strict -c runs/release_1_3.sha256 || { echo "SUMS FAIL: a release 1.3 layout was not rebuilt exactly"; exit 1; }
+	@echo "SUMS PASS: the 900 MHz lane and top DEF and GDS equal release 1.3's"
+
+release-1-3-sums-bad:
+	@mkdir -p $(LOW_POWER)/checks
+	@sed '1s/^./0/; 1s/^0/1/' runs/release_1_3.sha256 > $(LOW_POWER)/checks/release_1_3_damaged.sha256
+	@! cmp -s runs/release_1_3.sha256 $(LOW_POWER)/checks/release_1_3_damaged.sha256 || { echo "CHECK FAIL: sums not damaged"; exit 1; }
+	@$(call expect_failure,sha256sum --strict -c $(LOW_POWER)/checks/release_1_3_damaged.sha256,FAILED,$(LOW_POWER)/checks/sums_bad.log)
+
+# SIGN-OFF
+# The whole sign-off of each revision level with the project's own checks, as for the released
+# levels, then the checks that hold the revision to release 1.2's pins, abstract and design files.
+# Every step runs, and the target fails if any of them failed.
+signoff-low-power: $(LOW_POWER_SRC)/.applied
+	@status=0; \
+	$(LOW_POWER_MAKE) signoff-lane SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' || status=1; \
+	$(LOW_POWER_MAKE) signoff-top SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' || status=1; \
+	$(LOW_POWER_MAKE) top-pins-check top-pins-check-bad || status=1; \
+	$(LOW_POWER_MAKE) check-xprop XPROP_DESIGN=designs/ops_top_low_power.json || status=1; \
+	$(MAKE) --no-print-directory low-power-lef-compare low-power-lef-compare-bad || status=1; \
+	$(MAKE) --no-print-directory low-power-designs low-power-designs-bad || status=1; \
+	$(MAKE) --no-print-directory low-power-gate-check low-power-gate-check-bad || status=1; \
+	exit $$status
+
+signoff: signoff-low-power
+
+low-power-release-runs:
+	@status=0; \
+	signoff run signoff/ops_lane_low_power.toml --release -j 8 --out $(LOW_POWER)/signoff/lane_release || status=1; \
+	signoff run signoff/ops_top_low_power.toml --release -j 8 --out $(LOW_POWER)/signoff/top_release || status=1; \
+	$(MAKE) --no-print-directory release-1-3-sums release-1-3-sums-bad || status=1; \
+	exit $$status
+
+# CONTINUOUS INTEGRATION
+# The revision's lane through placement with its equivalence proof, its top placed on the lane's
+# views, and the early sign-off of both; the function runs check the lock, the design files and
+# the benches.
+low-power-ci: $(LOW_POWER_SRC)/.applied
+	@$(LOW_POWER_MAKE) lane-ci top-ci
+
+function-low-power: $(LOW_POWER_SRC)/.applied
+	@status=0; \
+	signoff run signoff/ops_lane_low_power.toml --only lock,design,bench -j 4 --out $(LOW_POWER)/signoff/function_lane || status=1; \
+	signoff run signoff/ops_top_low_power.toml --only lock,design,bench -j 4 --out $(LOW_POWER)/signoff/function_top || status=1; \
+	$(MAKE) --no-print-directory low-power-designs low-power-designs-bad || status=1; \
+	$(MAKE) --no-print-directory low-power-gate-check low-power-gate-check-bad || status=1; \
+	exit $$status
+endif
