@@ -276,6 +276,23 @@ proc branch_registers {net} {
   return $pins
 }
 
+# A branch behind an SRAM's own clock gate holds the macro alone, whose clock pin then stands
+# for the branch.
+proc branch_macros {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins [sta_pin $iterm]
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend pins {*}[branch_macros [$output getNet]] }
+  }
+  return $pins
+}
+
 proc late_arrival {pin} { lindex [clock_arrival $pin SS] 1 }
 
 # Mean latency of a branch's registers from the bar, taken at the root's output.
@@ -290,6 +307,8 @@ proc branch_latency {branch} {
     return [expr {$total / [llength $lane_clocks] - $start}]
   }
   set registers [branch_registers $net]
+  if {![llength $registers]} { set registers [branch_macros $net] }
+  if {![llength $registers]} { error "clock branch [$net getName] has no registers and no macros" }
   foreach pin $registers { set total [expr {$total + [late_arrival $pin]}] }
   expr {$total / [llength $registers] - $start}
 }
