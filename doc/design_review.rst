@@ -209,3 +209,96 @@ at the SW lane, so these cases gave no finding.
      - low
      - The grade's top takes 40 mW a lane in its grid step when no lane run gives the power. The result is the sign-off's ``ir`` check, which loads each lane with its own run's power.
      - sign-off ``ir`` of ``ops_top_900``; ``flow/grade_900/settings.tcl``
+
+Low-power revision
+------------------
+
+The plan of the low-power revision (``doc/power_recovery.rst``) was reviewed
+against the requirements before the work was planned, which gave P1 to P5.
+A reviewer with no part in it then worked concrete cases through the plan
+before the first revision layout: an SRAM's gated clock and its enable at SS
+and FF, a read in the first cycle after a macro's clock was stopped, the
+settle loop and the port registers, a shift through the gates, a reset from
+a random state, the lane's and the top's clock trees with the gates in place,
+and the power sums. Gate figures come from the kit's Liberty with the gate
+driving one macro clock pin (25 fF) and 4 fF of wire. That gave L1 to L9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - The sign-off adds the SRAM estimates to the macros' Liberty power, which charges 1.345 pJ on every clock edge whatever the enable. About 69 mW of an engine's 171.3 mW is SRAM clock pins and only about 28 mW is logic, so a 15% cut of what the design controls from logic alone would take over half of the logic's power.
+     - high
+     - The split was measured first. The SRAM clock gates in the wrappers are the change, as a patch to a copy, with an assertion in each wrapper.
+     - ``doc/power_recovery.rst``; ``make low-power-gate-check``; sign-off ``power`` goals
+   * - P2
+     - The slot registers keep their value unless ``accept`` or ``slot_hit`` is set, so inferred gates would take the slot compare as their enable, clocked 56 to 93 ps early at SS, while ``make lane-relax-report`` ends its classes at the slot registers only and would still pass.
+     - medium
+     - No register clock gate is inferred. The patch gates the SRAM macros alone, so the report's classes end where they did.
+     - ``make lane-relax-report`` in the lane sign-off
+   * - P3
+     - With no maximum load a gate, a 118-flop bank (the node record's, 52.9 fF of scan flop clock pins against the gate's 46 fF limit) needs buffers below its gate, and a gate level of 56 to 93 ps at SS uses most of the lane tree's 78 ps left under 300 ps.
+     - medium
+     - No bank is gated. Each SRAM gate drives one macro pin, and the lane's tree from pin to flop is read at its first build.
+     - lane clock tree report; sign-off ``clocks``
+   * - P4
+     - ``[[goal]]`` takes only ``figure``, ``min``, ``max`` and ``value``, so a ``reason`` key would make both revision configurations unreadable.
+     - low
+     - Each goal's reason is a comment beside it.
+     - ``signoff validate``; every sign-off run of the revision
+   * - P5
+     - ``--record`` writes ``power_mw`` alone to ``runs/signoff.csv`` and rewrites its rows, so a split added there would be dropped or fail the record check.
+     - low
+     - The split stays in the revision's run record and in ``runs/runs.rst``.
+     - ``runs/low_power.rst``; ``runs/signoff.csv``
+   * - L1
+     - The wrapper's ``ICGx1_ASAP7_75t_R`` drives the macro clock pin in place of the BUFx4. At SS it takes 205.9 ps with a 413.0 ps slew, against 67.7 ps and 91.4 ps for ``BUFx4_ASAP7_75t_L``. At FF it takes 87.4 ps with 172.8 ps, against 36.5 ps and 43.7 ps. The slew is over the macros' 227 ps limit, and every macro would be clocked 138 ps later at SS, which every macro input's hold (646 a lane) would pay for. Release 1.2's lane had +8.1 ps of hold at FF.
+     - high
+     - The layout scripts swap each SRAM's gate to ``ICGx4_ASAP7_75t_L`` (60.6 ps and 89.0 ps at SS, 31.6 ps and 41.9 ps at FF) and place it beside the macro's clock pin, where the BUFx4 stood in the lane.
+     - sign-off ``electrical``, ``slack`` and hold at SS and FF of both revision levels; hold-buffer area script
+   * - L2
+     - At the top, the clock tree script treats every cell with a ``GCLK`` pin as a spine gate, so each staging SRAM's gate becomes a branch of its own. The padding step divides the sum of a branch's register arrivals by their count, which is zero for a branch that holds one macro, so the step stops and the top gets no clock tree.
+     - high
+     - A branch without registers takes its macro's clock pin for its latency, so that the padding brings the macro near the registers' mean, as the free branch that held it did. Each staging SRAM's gate is placed beside its clock pin first.
+     - ``make low-power-top`` through the clock tree; sign-off ``slack`` and hold of ``ops_top_low_power``
+   * - L3
+     - The gate's clock pin is one gate delay ahead of the macro's, and ``ENA`` needs its own setup, so the enable has less time than ``ce_in`` had: about 84 ps less with the ICGx1, about 56 ps less with the ICGx4, against the SRAM input class's +162.0 ps in release 1.2. Hold at ``ENA`` needs 30.4 ps at SS and 18.6 ps at FF, and the launching flops are clocked later than the gate, so hold gains.
+     - low
+     - The enable paths into the SRAM gates are read as a class of their own at SS in the revision's record.
+     - sign-off ``slack`` (clock gating checks); ``runs/low_power.rst``
+   * - L4
+     - Between accesses a gated macro holds its output: the last read word, or X after a write. Release 1.2's model drove X in every cycle but the one after a read, so a reader that used ``rdata`` a cycle late showed X in the bench. Gated, the same fault reads a stale but defined word and could pass every run.
+     - low
+     - The gate check runs both benches' workloads on copies of the wrappers whose output is X in every cycle but the one after a read. A copy that shows the output a cycle late must fail.
+     - ``make low-power-gate-check`` and ``low-power-gate-check-bad``
+   * - L5
+     - A gated bank with its enable from the settle loop. The patch changes only the three SRAM wrappers and their seven lane and four top instances, and creates no register clock gate.
+     - none
+     - No register is gated, and ``make lane-relax-report`` reads the same loop and slot paths as in release 1.2.
+     - ``make lane-relax-report``
+   * - L6
+     - A gated port register against the port skew window. The patch puts no gate in front of a register, and the lane's port skew was 17.5 ps in release 1.2.
+     - none
+     - No change at the port registers.
+     - sign-off port budgets; flat timing in all four placements
+   * - L7
+     - A shift through every chain. ``scan_en`` drives each gate's ``SE``, so in shift every macro is clocked in every cycle and takes the same random accesses as in release 1.2. The shift SDC times ``scan_en`` into every gate's test pin. No chain changes.
+     - none
+     - None beyond L1.
+     - scan shift simulation; sign-off ``slack`` in shift mode
+   * - L8
+     - A reset from a random state. Until the enable registers are reset, a gate may pass an edge with a random ``ce``, ``we`` and address, as the free clock did in release 1.2. After reset ``ce`` is 0 and the macro sees no edge until its first access. The wrapper's assertion skips edges with an unknown enable.
+     - none
+     - The contents start unknown in either release, and every reader keeps its valid bits.
+     - four-state reset run; bench ``reset`` runs on the patched RTL
+   * - L9
+     - The power sums. From the split's instance tables and the workloads' ``ce`` duties, the lane's seven macro clock pins draw 15.094 mW and 3.438 mW gated, and the four staging SRAMs 8.609 mW and 0.415 mW: 23.23 mW a lane and 116.44 mW an engine.
+     - none
+     - The sums stand. The sign-off's ``power`` check reads the gated macro clock pins from the simulated activity.
+     - sign-off ``power_mw`` goals of 31.5 mW and 156 mW

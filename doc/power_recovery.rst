@@ -110,19 +110,24 @@ therefore sees an edge in exactly the cycles with ``ce`` high, and performs
 the same reads and writes in the same cycles as on the free clock.
 
 What changes is the macro's output after a cycle without an access. On the
-free clock the model drives X there, since the output is valid only in the
-cycle after a read. Gated, the output holds the last read word. The design
-uses ``rdata`` only in the cycle after a read, so neither value reaches a
-register or port that matters. The locked bench runs on the patched RTL to
-show this, and the sign-off's ``equiv`` and ``rtl`` checks prove the revision's
-netlists equal to the patched RTL with the gates as enables.
+free clock the model drives X in every cycle but the one after a read, since
+the output is valid only then. Gated, the output holds what it held: the
+last read word, or X after a write until the next read. The design uses
+``rdata`` only in the cycle after a read, so neither value reaches a register
+or port that matters. The locked bench runs on the patched RTL to show this,
+and the sign-off's ``equiv`` and ``rtl`` checks prove the revision's netlists
+equal to the patched RTL with the gates as enables.
 
 Each wrapper also counts the edges of ``clk`` with ``ce`` or ``test_enable``
 high and the edges of the macro clock, and asserts after every falling edge
 that the two counts are equal (edges with an unknown enable are not counted).
 ``make low-power-gate-check`` runs that assertion on the lane bench's workload
-and on the top bench's workload, which reach all 32 SRAMs. A damaged wrapper
-whose gate is always enabled must fail it.
+and on the top bench's workload, which reach all 32 SRAMs. Because a held
+output would hide a late use of ``rdata`` that release 1.2's X exposed, these
+runs read copies of the wrappers (``scripts/read_window.py``) whose output is
+X in every cycle but the one after a read, as before. One damaged copy lets a
+gate pass every edge and must fail the assertion, and one shows the output a
+cycle late and must fail the bench.
 
 The gate's test input is ``scan_en``, as on the five unit gates. In shift the
 macros are then clocked every cycle exactly as in release 1.2, so shift mode's
@@ -139,19 +144,40 @@ Timing of the gate
 
 In the lane each gate takes the place of the SRAM's own clock buffer beside
 its clock pin (``flow/ops_lane/cts.tcl``), fed from the input of the nearest
-leaf buffer. At the top each staging SRAM's gate hangs on its quarter's tap,
-as the spine's unit gates do. The costs:
+leaf buffer. At the top each staging SRAM's gate is placed beside its clock
+pin and hangs on its quarter's tap, as the spine's unit gates do, and the
+tap's padding brings the macro's clock to the registers' mean as it did for
+the free branch that held the SRAM before (``flow/ops_top/clock_tree.tcl``).
 
-* Enable setup. The gate's ``ENA`` needs about 57 ps of setup at SS, and its
-  clock arrives one gate delay (about 35 ps at SS) before the macro's. ``ce``
-  therefore settles about 40 ps earlier than the macro's own 55 ps setup
-  asked. The lane's SRAM input paths had +162.0 ps in release 1.2.
-* Hold into the macros. The gate is slower than the BUFx4 that it replaces
-  by 10 to 20 ps, so the macros are clocked that much later, and hold buffers
-  on their inputs may grow by a few percent of the lane's 5.16%.
+The wrapper's ``ICGx1_ASAP7_75t_R`` is too weak for a macro clock pin
+(25 fF). With 4 fF of wire and a 25 ps input slew the kit's Liberty gives:
+
+==========================  ===============  ===============
+Driver of the macro pin     SS delay, slew   FF delay, slew
+==========================  ===============  ===============
+BUFx4 (release 1.2)         67.7, 91.4 ps    36.5, 43.7 ps
+ICGx1, RVT                  205.9, 413.0 ps  87.4, 172.8 ps
+ICGx1 and a BUFx4, LVT      113.5, 91.9 ps   55.9, 43.8 ps
+ICGx4, LVT                  60.6, 89.0 ps    31.6, 41.9 ps
+==========================  ===============  ===============
+
+The ICGx1's slew is over the macro's 227 ps limit, and it would clock every
+macro 138 ps later at SS than release 1.2 did, which every SRAM input's hold
+would pay for. The layout scripts therefore swap each SRAM's gate to
+``ICGx4_ASAP7_75t_L``, which drives the pin within 7 ps of the buffer. The
+costs that remain:
+
+* Enable setup. The gate's ``ENA`` needs 49.8 ps of setup at SS and its
+  clock arrives one gate delay (61 ps at SS) before the macro's, against the
+  macro's own 55 ps setup on ``ce`` with its 10% derate. ``ce`` therefore
+  settles about 56 ps earlier than before. The lane's SRAM input paths had
+  +162.0 ps in release 1.2, so about +106 ps is expected, and the enable
+  paths are read as a class of their own.
+* Hold into the macros. The macros are clocked about as in release 1.2, so
+  the hold buffers on their inputs stay near the lane's 5.16%.
 * Skew and insertion. The macro pins are not registers, so the lane's 300 ps
   from pin to flop and the skew among flops do not change. The lane's tree
-  is checked at its first build all the same.
+  is read at its first build all the same.
 
 Later revisions
 ---------------

@@ -77,34 +77,46 @@ low-power-designs-bad:
 # SRAM CLOCK GATES
 # The wrappers assert that each gate passes exactly the edges of an access or of shift. The
 # simulator checks those assertions on the workload of the lane's bench and of the top's, which
-# together reach all 32 SRAMs. The damaged copy lets one wrapper's gate pass every edge.
+# together reach all 32 SRAMs. The runs read copies of the wrappers whose output is X in every
+# cycle but the one after a read, as the free-running macro's was, so that a late use of rdata
+# still shows. One damaged copy lets a gate pass every edge, and one shows the output a cycle late.
 LOW_POWER_GATES := $(LOW_POWER)/checks/gates
-low_power_files = { ls tests/models/*.sv; python3 -c 'import json; print("\n".join(json.load(open("$(1)"))["files"]))'; \
-  echo $(2); }
+LOW_POWER_WRAPPERS := $(addprefix rtl/common/,sram_256x64.sv sram_256x128.sv sram_256x256.sv)
+low_power_files = { ls tests/models/*.sv; python3 -c 'import json; print("\n".join(json.load(open("$(1)"))["files"]))' \
+  | sed $(foreach file,$(LOW_POWER_WRAPPERS),-e 's|^$(LOW_POWER_SRC)/$(file)$$|$(2)/$(notdir $(file))|'); echo $(3); }
+low_power_window = for file in $(LOW_POWER_WRAPPERS); do \
+  python3 scripts/read_window.py $(LOW_POWER_SRC)/$$file --output $(1)/$$(basename $$file) $(2) || exit 1; done
 low_power_gate_run = $(call simulate,$(1),$(2),1) $(3) > $(4) 2>&1; status=$$?; \
   grep -E '^ERROR|BENCH' $(4) | head -5; \
   if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(4) && ! grep -q '^ERROR' $(4); then \
     echo "GATES PASS: $(4)"; else echo "GATES FAIL: simulator exit $$status, see $(4)"; exit 1; fi
 LOW_POWER_LANE_RUN := +test=workload +case=lane_workload +seed=1 +period_ns=1.25
 LOW_POWER_TOP_RUN := +test=workload +case=workload +seed=1 +cases=$(LOW_POWER_SRC)/tests/cases +period_ns=1.25
+LOW_POWER_TOP_BENCH := $(LOW_POWER_SRC)/tb/lz4_check.sv $(LOW_POWER_SRC)/tb/ops_tb.sv
 
-low-power-gate-check: $(LOW_POWER_SRC)/.applied
-	@mkdir -p $(LOW_POWER_GATES)
-	@$(call low_power_files,designs/ops_lane_low_power.json,tests/lane_bench/lane_tb.sv) > $(LOW_POWER_GATES)/lane.f
-	@$(call low_power_files,designs/ops_top_low_power.json,$(LOW_POWER_SRC)/tb/lz4_check.sv $(LOW_POWER_SRC)/tb/ops_tb.sv) \
-	  > $(LOW_POWER_GATES)/top.f
+low-power-gate-check: $(LOW_POWER_SRC)/.applied scripts/read_window.py
+	@mkdir -p $(LOW_POWER_GATES)/window
+	@$(call low_power_window,$(LOW_POWER_GATES)/window)
+	@$(call low_power_files,designs/ops_lane_low_power.json,$(LOW_POWER_GATES)/window,tests/lane_bench/lane_tb.sv) \
+	  > $(LOW_POWER_GATES)/lane.f
+	@$(call low_power_files,designs/ops_top_low_power.json,$(LOW_POWER_GATES)/window,$(LOW_POWER_TOP_BENCH)) > $(LOW_POWER_GATES)/top.f
+	@test $$(grep -c '^$(LOW_POWER_GATES)/window/' $(LOW_POWER_GATES)/top.f) -eq 3 \
+	  || { echo "GATES FAIL: the top's list does not read the three window copies"; exit 1; }
 	@$(call low_power_gate_run,$(LOW_POWER_GATES)/lane.f,lane_tb,$(LOW_POWER_LANE_RUN),$(LOW_POWER_GATES)/lane.log)
 	@$(call low_power_gate_run,$(LOW_POWER_GATES)/top.f,ops_tb,$(LOW_POWER_TOP_RUN),$(LOW_POWER_GATES)/top.log)
 
-low-power-gate-check-bad: $(LOW_POWER_SRC)/.applied
-	@mkdir -p $(LOW_POWER_GATES)/bad
-	@sed "s/\.enable      (ce),/.enable      (1'b1),/" $(LOW_POWER_SRC)/rtl/common/sram_256x64.sv > $(LOW_POWER_GATES)/bad/sram_256x64.sv
-	@! cmp -s $(LOW_POWER_SRC)/rtl/common/sram_256x64.sv $(LOW_POWER_GATES)/bad/sram_256x64.sv \
-	  || { echo "CHECK FAIL: sram_256x64.sv not damaged"; exit 1; }
-	@$(call low_power_files,designs/ops_lane_low_power.json,tests/lane_bench/lane_tb.sv) \
-	  | sed "s|^$(LOW_POWER_SRC)/rtl/common/sram_256x64.sv$$|$(LOW_POWER_GATES)/bad/sram_256x64.sv|" > $(LOW_POWER_GATES)/bad/lane.f
-	@grep -q "^$(LOW_POWER_GATES)/bad/sram_256x64.sv$$" $(LOW_POWER_GATES)/bad/lane.f || { echo "CHECK FAIL: damaged file not in the list"; exit 1; }
-	@$(call expect_failure,$(call low_power_gate_run,$(LOW_POWER_GATES)/bad/lane.f,lane_tb,$(LOW_POWER_LANE_RUN),$(LOW_POWER_GATES)/bad/lane.log),macro clock edges,$(LOW_POWER_GATES)/bad/expect.log)
+low-power-gate-check-bad: $(LOW_POWER_SRC)/.applied scripts/read_window.py
+	@mkdir -p $(LOW_POWER_GATES)/open $(LOW_POWER_GATES)/late
+	@$(call low_power_window,$(LOW_POWER_GATES)/open)
+	@sed -i "s/\.enable      (ce),/.enable      (1'b1),/" $(LOW_POWER_GATES)/open/sram_256x64.sv
+	@grep -q "(1'b1)," $(LOW_POWER_GATES)/open/sram_256x64.sv || { echo "CHECK FAIL: sram_256x64.sv not damaged"; exit 1; }
+	@$(call low_power_files,designs/ops_lane_low_power.json,$(LOW_POWER_GATES)/open,tests/lane_bench/lane_tb.sv) \
+	  > $(LOW_POWER_GATES)/open/lane.f
+	@$(call expect_failure,$(call low_power_gate_run,$(LOW_POWER_GATES)/open/lane.f,lane_tb,$(LOW_POWER_LANE_RUN),$(LOW_POWER_GATES)/open/run.log),macro clock edges,$(LOW_POWER_GATES)/open/expect.log)
+	@$(call low_power_window,$(LOW_POWER_GATES)/late,--condition '$$past(ce && !we)')
+	@$(call low_power_files,designs/ops_lane_low_power.json,$(LOW_POWER_GATES)/late,tests/lane_bench/lane_tb.sv) \
+	  > $(LOW_POWER_GATES)/late/lane.f
+	@$(call expect_failure,$(call low_power_gate_run,$(LOW_POWER_GATES)/late/lane.f,lane_tb,$(LOW_POWER_LANE_RUN),$(LOW_POWER_GATES)/late/run.log),GATES FAIL,$(LOW_POWER_GATES)/late/expect.log)
 
 # ABSTRACT
 # The revision must fit release 1.2's hole in the chip, so its top abstract must equal release

@@ -64,6 +64,10 @@ proc tree_leaf_buffers {net} {
 }
 
 set sram_clock_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
+# The wrapper's ICGx1 takes 206 ps at SS into a macro's 25 fF clock pin, with a 413 ps slew over
+# the macro's limit. ICGx4 in LVT takes 61 ps, close to the 68 ps of the BUFx4 that it replaces.
+set sram_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set index 0
 foreach {pin root gate} $sram_clocks {
   lassign [$pin getAvgXY] found x y
@@ -80,6 +84,7 @@ foreach {pin root gate} $sram_clocks {
   if {$best eq ""} { error "no leaf buffer of $root for [[$pin getInst] getName]" }
   set feed [[$best findITerm A] getNet]
   if {$gate ne ""} {
+    $gate swapMaster $sram_gate_master
     [$gate findITerm CLK] connect $feed
     $gate setLocation [expr {int($x) - [[$gate getMaster] getWidth]}] [expr {int($y)}]
     $gate setPlacementStatus PLACED

@@ -54,6 +54,38 @@ set root_x [expr {[tcl::mathop::+ {*}[lmap pin $lane_pins { lindex $pin 2 }]] / 
 set root_y [expr {[tcl::mathop::+ {*}[lmap pin $lane_pins { lindex $pin 3 }]] / 4.0}]
 puts [format "clock pin at %.3f %.3f, H root at %.3f %.3f" $port_x $port_y $root_x $root_y]
 
+# SRAM CLOCK GATES
+# A staging SRAM whose wrapper gates its clock gets the gate beside its clock pin. The wrapper's
+# ICGx1 takes 206 ps at SS into the pin's 25 fF with a 413 ps slew, so the gate becomes an ICGx4
+# in LVT, which takes 61 ps. Only the gates move while the placement is legalized.
+set sram_gate_master [$db findMaster ICGx4_ASAP7_75t_L]
+set sram_gates {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "ops_lane"} continue
+  set pin [$inst findITerm clk]
+  foreach iterm [[$pin getNet] getITerms] {
+    if {![$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "GCLK"} continue
+    set gate [$iterm getInst]
+    $gate swapMaster $sram_gate_master
+    lassign [$pin getAvgXY] found x y
+    $gate setLocation [expr {int($x)}] [expr {int($y)}]
+    lappend sram_gates $gate
+  }
+}
+if {[llength $sram_gates]} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $sram_gates $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  puts "[llength $sram_gates] SRAM clock gates placed beside their clock pins"
+}
+
 # TRUNK
 # The port buffer sits at the pin and drives the trunk up the channel, and the root buffer at
 # the crossing drives the bar. Every sink of the port is taken off it first.
