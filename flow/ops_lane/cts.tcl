@@ -127,6 +127,7 @@ flow_report_corners $reports/cts_slack_before.rpt
 # takes off the lane's own paths through the top's tree.
 repair_design
 repair_timing -setup -repair_tns 100
+repair_relax_margin
 repair_timing -hold -hold_margin 8
 detailed_placement
 check_placement -verbose

@@ -15,6 +15,7 @@ flow_report_corners $reports/route_global_slack.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
+repair_relax_margin
 repair_timing -hold -hold_margin 8
 detailed_placement
 check_placement -verbose

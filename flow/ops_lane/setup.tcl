@@ -28,3 +28,18 @@ set port_strip_depth 0.6
 # SPEED GRADE
 # A grade's own settings, in the file that FLOW_GRADE names, take the place of those above.
 if {[info exists ::env(FLOW_GRADE)]} { source $::env(FLOW_GRADE) }
+
+# RELAXATION MARGIN
+# The settle loop's paths must keep 100 ps at SS (make lane-relax-report), but repair stops at
+# zero slack. Where a grade's settings give relax_repair_margin, those paths are repaired once
+# more under a bound of the period less that margin, which is taken off again afterwards. The
+# bound only tightens the loop's own paths inside this step.
+proc repair_relax_margin {} {
+  global relax_repair_margin
+  if {![info exists relax_repair_margin]} return
+  set loop_registers [get_cells {u_relax.literal* u_relax.run* u_relax.phase* u_relax.forced* u_relax.slot_cost[1]* u_relax.slot_valid[1]*}]
+  set bound [expr {[get_property [get_clocks clk] period] - $relax_repair_margin}]
+  set_max_delay $bound -from $loop_registers
+  repair_timing -setup -repair_tns 100
+  unset_path_exceptions -setup -from $loop_registers
+}
