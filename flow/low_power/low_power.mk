@@ -8,7 +8,7 @@ LOW_POWER_SRC := $(LOW_POWER)/src
 
 ifndef FLOW_GRADE
 .PHONY: low-power-source low-power low-power-lane low-power-top low-power-make low-power-ci function-low-power \
-  low-power-gate-check low-power-gate-check-bad signoff-low-power low-power-release-runs low-power-lef-compare low-power-lef-compare-bad \
+  low-power-gate-check low-power-gate-check-bad low-power-gate-timing signoff-low-power low-power-release-runs low-power-lef-compare low-power-lef-compare-bad \
   low-power-designs low-power-designs-bad release-1-3-sums release-1-3-sums-bad
 
 # PATCHED COPY
@@ -118,6 +118,16 @@ low-power-gate-check-bad: $(LOW_POWER_SRC)/.applied scripts/read_window.py
 	  > $(LOW_POWER_GATES)/late/lane.f
 	@$(call expect_failure,$(call low_power_gate_run,$(LOW_POWER_GATES)/late/lane.f,lane_tb,$(LOW_POWER_LANE_RUN),$(LOW_POWER_GATES)/late/run.log),GATES FAIL,$(LOW_POWER_GATES)/late/expect.log)
 
+# GATE ENABLES
+# The enables into the SRAM gates at SS and FF, and the macros' clock arrival, on the finished lane.
+LOW_POWER_LANE_FINAL := $(LOW_POWER)/ops_lane/final/ops_lane.odb
+
+low-power-gate-timing: $(LOW_POWER_LANE_FINAL)
+	@mkdir -p $(LOW_POWER)/ops_lane/checks
+	@$(call place_and_route,ops_lane,scripts/gate_enable_report.tcl,$<,$(LOW_POWER)/ops_lane/checks/gate_enable.rpt,$(LOW_POWER)/ops_lane/checks/gate_enable.log) \
+	  || { tail -5 $(LOW_POWER)/ops_lane/checks/gate_enable.log; exit 1; }
+	@cat $(LOW_POWER)/ops_lane/checks/gate_enable.rpt
+
 # ABSTRACT
 # The revision must fit release 1.2's hole in the chip, so its top abstract must equal release
 # 1.2's, which is the ECO top's, header aside. The damaged copy has one pin shape a grid step wider.
@@ -163,7 +173,7 @@ signoff-low-power: $(LOW_POWER_SRC)/.applied
 	$(LOW_POWER_MAKE) check-xprop XPROP_DESIGN=designs/ops_top_low_power.json || status=1; \
 	$(MAKE) --no-print-directory low-power-lef-compare low-power-lef-compare-bad || status=1; \
 	$(MAKE) --no-print-directory low-power-designs low-power-designs-bad || status=1; \
-	$(MAKE) --no-print-directory low-power-gate-check low-power-gate-check-bad || status=1; \
+	$(MAKE) --no-print-directory low-power-gate-check low-power-gate-check-bad low-power-gate-timing || status=1; \
 	exit $$status
 
 signoff: signoff-low-power
