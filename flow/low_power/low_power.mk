@@ -8,7 +8,7 @@ LOW_POWER_SRC := $(LOW_POWER)/src
 
 ifndef FLOW_GRADE
 .PHONY: low-power-source low-power low-power-lane low-power-top low-power-make low-power-ci function-low-power \
-  low-power-gate-check low-power-gate-check-bad low-power-gate-timing signoff-low-power low-power-release-runs low-power-lef-compare low-power-lef-compare-bad \
+  low-power-gate-check low-power-gate-check-bad low-power-gate-timing low-power-extra-reads low-power-extra-reads-bad signoff-low-power low-power-release-runs low-power-lef-compare low-power-lef-compare-bad \
   low-power-designs low-power-designs-bad release-1-3-sums release-1-3-sums-bad
 
 # PATCHED COPY
@@ -118,6 +118,31 @@ low-power-gate-check-bad: $(LOW_POWER_SRC)/.applied scripts/read_window.py
 	  > $(LOW_POWER_GATES)/late/lane.f
 	@$(call expect_failure,$(call low_power_gate_run,$(LOW_POWER_GATES)/late/lane.f,lane_tb,$(LOW_POWER_LANE_RUN),$(LOW_POWER_GATES)/late/run.log),GATES FAIL,$(LOW_POWER_GATES)/late/expect.log)
 
+# EXTRA READS
+# A gated SRAM that also reads in every cycle without an access, with its output X outside the
+# cycle after a real read, must leave both benches' workloads passing: a read that the design does
+# not ask for is never used. This stands in for the sign-off's rule that sets such mutants aside,
+# which does not reach an enable that also drives the SRAM's clock gate. The damaged copy also
+# shows the output a cycle late and must fail.
+low-power-extra-reads: $(LOW_POWER_SRC)/.applied scripts/read_window.py
+	@mkdir -p $(LOW_POWER_GATES)/extra
+	@$(call low_power_window,$(LOW_POWER_GATES)/extra,--extra-reads)
+	@$(call low_power_files,designs/ops_lane_low_power.json,$(LOW_POWER_GATES)/extra,tests/lane_bench/lane_tb.sv) \
+	  > $(LOW_POWER_GATES)/extra/lane.f
+	@$(call low_power_files,designs/ops_top_low_power.json,$(LOW_POWER_GATES)/extra,$(LOW_POWER_TOP_BENCH)) \
+	  > $(LOW_POWER_GATES)/extra/top.f
+	@test $$(grep -c '^$(LOW_POWER_GATES)/extra/' $(LOW_POWER_GATES)/extra/top.f) -eq 3 \
+	  || { echo "GATES FAIL: the top's list does not read the three copies"; exit 1; }
+	@$(call low_power_gate_run,$(LOW_POWER_GATES)/extra/lane.f,lane_tb,$(LOW_POWER_LANE_RUN),$(LOW_POWER_GATES)/extra/lane.log)
+	@$(call low_power_gate_run,$(LOW_POWER_GATES)/extra/top.f,ops_tb,$(LOW_POWER_TOP_RUN),$(LOW_POWER_GATES)/extra/top.log)
+
+low-power-extra-reads-bad: $(LOW_POWER_SRC)/.applied scripts/read_window.py
+	@mkdir -p $(LOW_POWER_GATES)/extra_late
+	@$(call low_power_window,$(LOW_POWER_GATES)/extra_late,--extra-reads --condition '$$past(ce && !we)')
+	@$(call low_power_files,designs/ops_lane_low_power.json,$(LOW_POWER_GATES)/extra_late,tests/lane_bench/lane_tb.sv) \
+	  > $(LOW_POWER_GATES)/extra_late/lane.f
+	@$(call expect_failure,$(call low_power_gate_run,$(LOW_POWER_GATES)/extra_late/lane.f,lane_tb,$(LOW_POWER_LANE_RUN),$(LOW_POWER_GATES)/extra_late/run.log),GATES FAIL,$(LOW_POWER_GATES)/extra_late/expect.log)
+
 # GATE ENABLES
 # The enables into the SRAM gates at SS and FF, and the macros' clock arrival, on the finished lane.
 LOW_POWER_LANE_FINAL := $(LOW_POWER)/ops_lane/final/ops_lane.odb
@@ -174,6 +199,7 @@ signoff-low-power: $(LOW_POWER_SRC)/.applied
 	$(MAKE) --no-print-directory low-power-lef-compare low-power-lef-compare-bad || status=1; \
 	$(MAKE) --no-print-directory low-power-designs low-power-designs-bad || status=1; \
 	$(MAKE) --no-print-directory low-power-gate-check low-power-gate-check-bad low-power-gate-timing || status=1; \
+	$(MAKE) --no-print-directory low-power-extra-reads low-power-extra-reads-bad || status=1; \
 	exit $$status
 
 signoff: signoff-low-power
