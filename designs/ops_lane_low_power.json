@@ -60,7 +60,7 @@
   "flow": {
     "config": null,
     "sdc": [
-      "constraints/ops_lane_func.sdc"
+      "constraints/low_power/ops_lane_func.sdc"
     ]
   },
   "goal": {

@@ -73,7 +73,7 @@
   "flow": {
     "config": null,
     "sdc": [
-      "constraints/ops_top_func.sdc"
+      "constraints/low_power/ops_top_func.sdc"
     ]
   },
   "goal": {

@@ -9,16 +9,18 @@ gds = "build/low_power/ops_lane/final/ops_lane.gds"
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/ops_lane_func.sdc"]
+sdc = ["constraints/low_power/ops_lane_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/ops_lane_shift.sdc"]
+sdc = ["constraints/low_power/ops_lane_shift.sdc"]
 
 # PORT BUDGETS
-# One set for all four placements, counted from the mean clock arrival at the lane's registers,
-# from flat timing with at least 10 ps to spare. The entry for every port holds the loosest of the set, and
-# each port's own entry tightens it.
+# One set for all four placements, counted from the mean clock arrival at the lane's registers.
+# They are release 1.2's but for three maximums that the revision's flat timing exceeded or nearly
+# did (ring_in, seq_bytes and seq_credit), which now leave 45 ps over it. The tightest margin is
+# ring_in's minimum, 7.4 ps at FF. The entry for every port holds the loosest of the set, and each
+# port's own entry tightens it.
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -55,7 +57,7 @@ output_ns = [-0.06, 0.75]
 [[timing.port]]
 name = "seq_bytes*"
 modes = ["func"]
-output_ns = [-0.05, 0.12]
+output_ns = [-0.05, 0.18]
 
 [[timing.port]]
 name = "seq_last"
@@ -65,12 +67,12 @@ output_ns = [-0.07, 0.75]
 [[timing.port]]
 name = "seq_credit"
 modes = ["func"]
-input_ns = [0.03, 0.31]
+input_ns = [0.03, 0.32]
 
 [[timing.port]]
 name = "ring_in*"
 modes = ["func"]
-input_ns = [0.02, 0.31]
+input_ns = [0.02, 0.36]
 
 [[timing.port]]
 name = "ring_out*"

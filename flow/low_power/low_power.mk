@@ -40,7 +40,7 @@ LOW_POWER_LANE_RTL := $(addprefix $(LOW_POWER_SRC)/,$(LANE_RTL))
 LOW_POWER_TOP_RTL := $(addprefix $(LOW_POWER_SRC)/,$(TOP_RTL))
 
 LOW_POWER_MAKE = FLOW_GRADE=flow/low_power/settings.tcl TOP_PIN_PLACEMENT=$(LOW_POWER)/pins/pin_placement.tcl \
-  $(MAKE) --no-print-directory BUILD=$(LOW_POWER) \
+  $(MAKE) --no-print-directory BUILD=$(LOW_POWER) CONSTRAINTS=constraints/low_power \
   LANE_CONFIG=signoff/ops_lane_low_power.toml TOP_CONFIG=signoff/ops_top_low_power.toml \
   TOP_LANE_VIEWS=$(LOW_POWER)/ops_lane/views LANE_RTL='$(LOW_POWER_LANE_RTL)' TOP_RTL='$(LOW_POWER_TOP_RTL)' \
   ECO_MARGIN=$(ECO_MARGIN) ECO_MARGIN_SRC=$(ECO_MARGIN_SRC) TOP_GRADE_FILES=$(LOW_POWER)/pins/pin_placement.tcl
