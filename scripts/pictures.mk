@@ -1,6 +1,6 @@
 # LAYOUT PICTURES
-# Small pictures of each level's newest layout, the ECO top and the 900 MHz top for runs/ and the
-# README, drawn by OpenROAD's viewer.
+# Small pictures of each level's newest layout, the ECO top, the 900 MHz top and the low-power top
+# for runs/ and the README, drawn by OpenROAD's viewer.
 picture_def = $(lastword $(wildcard $(foreach stage,7_detail_place 8_cts 9_route final/$(2),$(1)/$(stage).def)))
 
 .PHONY: pictures
@@ -17,3 +17,6 @@ pictures:
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/grade_900/ops_top/final/ops_top.def PICTURE_PNG=runs/ops_top_900.png \
 	  PICTURE_LEFS=$(BUILD)/grade_900/ops_lane/views/ops_lane.lef \
 	  openroad -exit -no_init -no_splash scripts/picture.tcl > $(BUILD)/picture_900.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/low_power/ops_top/final/ops_top.def PICTURE_PNG=runs/ops_top_low_power.png \
+	  PICTURE_LEFS=$(BUILD)/low_power/ops_lane/views/ops_lane.lef \
+	  openroad -exit -no_init -no_splash scripts/picture.tcl > $(BUILD)/picture_low_power.log 2>&1
