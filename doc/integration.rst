@@ -74,8 +74,43 @@ integration:
   34.9 mW on the sustained workload). The sign-off's IR drop of each level
   is in ``runs/release.rst``, inside the 1% and 2% shares.
 
+Release 1.4: the low-power revision
+-----------------------------------
+
+Release 1.4 is release 1.2's engine at 800 MHz with each SRAM's clock gated
+on its access (``doc/power_recovery.rst``, ``runs/low_power.rst``). Both
+levels were implemented again from a patched copy of the RTL, so for chip
+integration:
+
+* The outline, the pins, their order, the supply pins and the obstructions
+  are release 1.2's. The floorplan places every signal pin from the pin
+  table below, and the revision's ``ops_top.lef`` equals release 1.2's
+  apart from its header (``make low-power-lef-compare``). The revision
+  drops into release 1.2's hole.
+* The function, store margin included, is release 1.2's at the ports. A
+  gated SRAM's output holds its last value between accesses where release
+  1.2's gave an undefined one, which the design never reads.
+* An engine draws 115.6 mW on the sustained workload and a lane
+  23.02 mW, against 171.3 mW and 34.89 mW in release 1.2 (sign-off
+  ``power``, typical corner, with the specification's SRAM estimates). Each
+  of the 32 SRAM clock pins now switches only in cycles with an access. The
+  static drop is 0.37% in a lane and 0.93% at the top.
+* The GDS, netlist, parasitics, Liberty views and hand-off constraints are
+  the revision's own, built under ``build/low_power/views`` by ``make
+  signoff-low-power``. They must not be mixed with release 1.2's. The
+  revision's views give a clock range of 274.4 to 395.8 ps at SS and 179.6
+  to 249.1 ps at FF, within 0.5 ps of flat timing.
+* In test, each SRAM's gate takes ``scan_en`` as its test input, so in
+  shift every macro is clocked in every cycle, as in release 1.2. The
+  capture cycle uses the functional gate. The scan chains keep their ports
+  and order, with lengths and polarities of the revision's own: 1,441 to
+  1,443 flops, so the longest chain needs 1,443 shift cycles (scan shift of
+  the release run, ``runs/release.rst``).
+* The lanes are implemented again, with release 1.2's abstract and pins
+  but their own GDS and views.
+
 The rest of these notes describe release 1.2's layout unless a row names
-the grade.
+the grade or the low-power revision.
 
 Outline and origin
 ------------------

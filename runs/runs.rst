@@ -308,3 +308,94 @@ route and DRC from detailed route.
      - 0
      - 3,428 cells
      - ``release.rst``
+   * - low-power lane, run 1
+     - 3e30035
+     - GDS, loop report FAIL
+     - +67.3
+     - 0
+     - +10.2 (FF)
+     - n/a
+     - 0
+     - n/a
+     - ``low_power.rst``
+   * - low-power lane and top, run 2
+     - 2a19613
+     - whole sign-off, budgets FAIL
+     - +104.7 (lane)
+     - 0
+     - +9.6 (FF)
+     - n/a
+     - 0
+     - 3,435 cells
+     - ``low_power.rst``
+   * - low-power lane and top, run 3
+     - 364de7a
+     - GDS, budgets PASS
+     - +77.0 (lane)
+     - 0
+     - +8.4 (FF)
+     - 15 and 1 tracks
+     - 0
+     - 3,469 cells
+     - ``low_power.rst``
+
+Power
+-----
+
+The sign-off's ``power_mw`` and its split by ``scripts/power_split.py``, in
+mW on the sustained workload at the typical corner, with the
+specification's SRAM estimates (12.5 mW a lane, 20 mW of staging). The
+split stays here and in the run records, since ``runs/signoff.csv`` holds
+``power_mw`` alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - ``power_mw``
+     - SRAM clock pins
+     - Registers
+     - Clock tree and gates
+     - Other logic
+     - Record
+   * - release 1.2 lane
+     - fce51bf
+     - 34.89
+     - 15.09
+     - 3.62
+     - 1.55
+     - 1.16
+     - ``low_power.rst``
+   * - release 1.2 engine (ECO top)
+     - fce51bf
+     - 171.26
+     - 68.98
+     - 15.87
+     - 7.24
+     - 4.78
+     - ``low_power.rst``
+   * - low-power lane, run 1
+     - 3e30035
+     - 23.03
+     - 3.46
+     - 3.57
+     - 1.50
+     - 1.08
+     - ``low_power.rst``
+   * - low-power lane, run 3
+     - 364de7a
+     - 23.02
+     - 3.46
+     - 3.58
+     - 1.47
+     - 1.09
+     - ``low_power.rst``
+   * - low-power engine, run 3
+     - 364de7a
+     - 115.59
+     - 14.25
+     - 15.71
+     - 6.91
+     - 4.49
+     - ``low_power.rst``
