@@ -183,6 +183,18 @@ item stands in ``signoff/pending`` as a limit of the check. Survivors 23,
 25, 26 and 31 are release 1.2's. The top's control draw caught 18 of 20,
 and the lane's own bench 27 of 30 and 16 of 20.
 
+Control survivor 110 (``top_merge.sv:347``, ``copy_inflight`` stuck at 1 as
+the condition of ``copy_write_data <= ingress_rdata[copy_slot[0]]``) shows
+the weakness that L4 of the review named. It loads the staging SRAM's output
+in every cycle, not only in the cycle after the copy's read. A gated macro
+holds its last word, so the reload changes nothing in the sign-off's mutant
+runs, where release 1.2's free-running macro gave X there. Run once by hand
+on the top bench's workload with this mutant in a copy of ``top_merge.sv``,
+the window copies of ``make low-power-gate-check`` end in ``ERROR at cycle
+45534: egress beat 101 of block 9 holds unknown bits``, while the plain
+gated wrappers pass. The project's check therefore catches it, but the
+sign-off's mutant count does not include that check.
+
 What was not run
 ----------------
 
