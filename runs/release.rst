@@ -4,6 +4,26 @@ Release runs
 Release 1.3 run
 ---------------
 
+Release 1.3 adds a 900 MHz grade of release 1.2's engine, for buffer
+channels whose controller clock is 900 MHz (1,111 ps). Its function, the
+store margin included, is release 1.2's. Both levels are implemented again
+from synthesis to GDS at the new period, from the same scripts, on the same
+lane outline, die and top pins, so chip integration places either grade in
+the same hole (``doc/integration.rst``). The grade keeps its own constraints
+(``constraints/grade_900``), settings (``flow/grade_900``), sign-off
+configurations (``signoff/ops_lane_900.toml``, ``signoff/ops_top_900.toml``)
+and build folder (``build/grade_900``). The plan and its review are in
+``doc/speed_grade.rst`` and ``doc/design_review.rst``, the runs in
+``runs/grade_900.rst``.
+
+The grade needed no RTL change and no scripted threshold swap. Synthesis
+and repair at 1,111 ps and lane port budgets taken from flat timing closed
+it. The 800 MHz grade's budgets (1,000 ps on ``scan_in``, 750 ps on the
+outputs) left the lane too little of the shorter cycle. The top's pins are
+placed from release 1.2's pin table, and the grade's abstract equals release
+1.2's. Release 1.2's lane, base top and ECO top are still built byte for
+byte, which ``make release`` checks against ``runs/release_1_2.sha256``.
+
 We cloned commit 8268879 into an empty folder beside the locked limits,
 linked ``build/`` to an empty folder and ran ``make release
 SIGNOFF_FLAGS=--record``. ``make signoff`` built release 1.1's lane and
@@ -72,6 +92,10 @@ placement, abstract, view and design-file checks, and the layout sums. The
 own IR scripts no longer take part in ``make signoff``, and the sign-off's
 ``ir`` check gives the figures above.
 
+Every step ended SIGNOFF PASS, the release runs included, and every own
+script passed, so release 1.3 is signed off. Nothing stands in
+``signoff/pending``.
+
 CI
 ~~
 
@@ -89,8 +113,37 @@ file and makes the copy once before the background runs. c28ee9b differs
 from the release commit 8268879 in records, documents, the pictures rule,
 CI and that temporary file's name, none of which the layouts read.
 
+What stays weak
+~~~~~~~~~~~~~~~
+
+* The review of the grade's plan worked its cases while the first grade
+  layouts ran, not before them (``runs/grade_900.rst``).
+* The grade's lane port budgets leave as little as 10.3 ps on a minimum
+  (``seq_credit`` at FF) in this run's ``make check-port-budgets``.
+* The two levels' static IR drops add to 2.27% of the 3% rail budget at
+  900 MHz, against 1.84% at 800 MHz (``doc/integration.rst``).
+* The bench is locked for this release, and the grade's surviving mutants
+  are those of the same RTL at 800 MHz: lane 8, 17, 23, 28, 94, 95, 98 and
+  101, top 23, 25, 26, 31 and 106. Their reasons are in
+  ``runs/function_mutants.rst`` and ``runs/eco_margin.rst``.
+* The weak points of releases 1.1 and 1.2 stand.
+
 Release 1.2 run
 ---------------
+
+Release 1.2 adds the store margin ``M``, configuration bits ``[18:16]``. A
+block is stored when its compressed size reaches ``4,096 - 512 M`` bytes, so
+``M`` = 0 keeps release 1.1's rule (``doc/interface.rst``). The margin was
+put into release 1.1's routed top as a functional ECO, and the lanes are
+unchanged. Release 1.1's RTL, testbench, model, constraints and flow scripts
+are unchanged too, and ``make`` still builds its databases. The ECO's RTL,
+model and test changes are patches in ``eco/margin/``, which make applies to
+a copy under ``build/``. ``make eco-margin`` synthesizes the copy and runs
+the ECO stage (``flow/ops_top/eco_margin.tcl``) on release 1.1's routed top,
+which must be built first, and ``make signoff`` then signs off the ECO top
+with ``signoff/ops_top_eco_margin.toml``. The design of the change and its
+review are in ``doc/eco_margin.rst`` and ``doc/design_review.rst``, the
+stage's record in ``runs/eco_margin.rst``.
 
 We cloned commit 8ea31dd into an empty folder beside the locked limits,
 linked ``build/`` to an empty folder and ran ``make release
@@ -166,6 +219,16 @@ damaged inputs. ``make eco-margin-ir`` and the sign-off's ``ir`` read the
 same grid differently (0.67% against 1.41% at VSS), as they did for release
 1.1 (``doc/integration.rst``). The own IR target is the sign-off's.
 
+Every step ended SIGNOFF PASS at all three configurations, the release runs
+included, and every own script passed, on the ECO top too, so release 1.2 is
+signed off. On the ECO top these cover equivalence with the patched RTL,
+timing in both modes at SS, TT and FF, flat timing across both levels, the
+H-tree targets, port budgets in all four placements, IR drop, DRC on the
+deck's windows, LVS, scan shift through every chain with the new flops, the
+four-state reset check, threshold mix, hold buffers and the floorplan
+targets. The ECO rerouted 363 nets (``runs/eco_margin.rst``). Nothing stands
+in ``signoff/pending``.
+
 CI
 ~~
 
@@ -180,8 +243,31 @@ f06b5ac differs from 8ea31dd
 only in ``runs/signoff.csv``, and the commits after it only in records and
 documents.
 
+What stays weak
+~~~~~~~~~~~~~~~
+
+* The new flops' scan links reach spine segments up to 135 um away, which
+  43 repair buffers serve (``runs/eco_margin.rst``).
+* The thresholds of ``M`` = 7 cannot be tested, because no block compresses
+  below 519 bytes (``runs/eco_margin.rst``).
+* The weak points of release 1.1 stand as they were.
+
 Release 1.1 run
 ---------------
+
+Two changes since release 1.0 made release 1.1:
+
+* The lane is signed off on its own testbench (``tests/lane_bench/lane_tb.sv``),
+  which checks the lane at its ports against the reference model, measures
+  the lane's block time and gives the activity for its power. The top-level
+  testbench stays the lane's extra bench, which ordinary runs count and a
+  release does not (``runs/function_mutants.rst``).
+* The shift mode times ``scan_en`` at 100 MHz into every scan flop and clock
+  gate, at both levels and in flat timing. The layout no longer times its
+  tree at 800 MHz, which had put about a thousand SLVT buffers into each
+  lane, and the spine feeds the lanes from a branch of their own
+  (``runs/scan_enable.rst``). The new placement moved the west and east data
+  pins, so the pin table of ``doc/integration.rst`` differs from release 1.0.
 
 We cloned commit 8391707 into an empty folder beside the locked limits,
 linked ``build/`` to an empty folder and ran ``make release
@@ -253,6 +339,15 @@ failed as expected, with its own message. Flat timing in shift mode now
 also times ``scan_en``: +4,107.9 ps of setup at SS and +64.1 ps of hold at
 FF (``runs/scan_enable.rst``).
 
+Every step ended SIGNOFF PASS at ``ops_lane`` and at ``ops_top``, the
+release runs included, and every own script passed, so release 1.1 is
+signed off. Closed at both levels: function, coverage and mutants at the
+release bars, equivalence, timing in both modes at SS, TT and FF, flat
+timing across both levels, the H-tree targets, port budgets in all four
+placements, IR drop, DRC on the deck's windows, LVS, floorplan targets on
+the finished layouts, scan shift, threshold mix and hold buffers. Nothing
+stands in ``signoff/pending``.
+
 Figures
 ~~~~~~~
 
@@ -289,6 +384,18 @@ passed in 12 minutes 34 seconds (``6 passed, 0 failed``). The lane's
 function step now runs the lane bench's ten runs and the top-level
 testbench's twelve. f23d075 differs from 8391707 only in records and the
 README.
+
+What stays weak
+~~~~~~~~~~~~~~~
+
+* Figures that rest on the SRAMs' typical-only views (timing through the
+  macros, power) are estimates.
+* The DRC deck checks a sample of windows (39 of the lane's 195 windows, 218
+  of the top's 1,088).
+* Both ``scan_en`` trees are chains that repair built, and an at-speed
+  capture is not timed (``runs/scan_enable.rst``).
+* The lane bench's catch of lane mutant 2 rests on four chosen blocks
+  (``runs/function_mutants.rst``).
 
 Release 1.0 run
 ---------------
