@@ -1,6 +1,145 @@
 Release runs
 ============
 
+Release 1.4 run
+---------------
+
+Release 1.4 is a low-power revision of release 1.2's engine at 800 MHz.
+Each SRAM wrapper gates its macro's clock on the macro's access, so a macro
+that is neither read nor written sees no clock edge, and the engine's power
+on the sustained workload falls from 171.3 mW to 115.6 mW, a lane's from
+34.89 mW to 23.02 mW (goals 156 mW and 31.5 mW). The change is a patch
+(``eco/low_power/``) applied after the store margin's to a copy of the RTL,
+so the released builds read the RTL unchanged. Both levels are implemented
+again from synthesis to GDS with their own settings (``flow/low_power``),
+constraints (``constraints/low_power``), sign-off configurations
+(``signoff/ops_lane_low_power.toml``, ``signoff/ops_top_low_power.toml``)
+and build folder (``build/low_power``), on release 1.2's lane outline, die
+and top pins. The plan and its review are in ``doc/power_recovery.rst`` and
+``doc/design_review.rst``, the runs in ``runs/low_power.rst``.
+
+We cloned commit 364de7a into an empty folder beside the locked limits,
+linked ``build/`` to an empty folder and ran ``make release
+SIGNOFF_FLAGS=--record``. ``make signoff`` built every level of the seven
+configurations from RTL to GDS and ran the sign-off command's whole run with
+``--record`` at each, with its own scripts. ``signoff run --release`` then
+ran at all seven, and ``make release-1-2-sums`` and ``make
+release-1-3-sums`` compared the released layouts with the committed sums.
+The whole run took 251.4 minutes (15,084 s) at 4 layout threads and 8
+sign-off threads. The revision's lane and top DEF and GDS equal those of the
+working build of 364de7a (``runs/low_power.rst``).
+
+Verdicts
+~~~~~~~~
+
+::
+
+    SIGNOFF PASS ops_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ops_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS ops_top_eco_margin: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS ops_lane_900: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ops_top_900: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS ops_lane_low_power: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN ops_top_low_power (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS ops_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ops_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS ops_top_eco_margin: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS ops_lane_900: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ops_top_900: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SUMS PASS: the lane, base top and ECO top DEF and GDS equal release 1.2's
+    SIGNOFF PASS ops_lane_low_power: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL ops_top_low_power (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
+    SUMS PASS: the 900 MHz lane and top DEF and GDS equal release 1.3's
+
+The first seven lines are ``make signoff``, the rest the release runs, each
+group of sums after the configurations whose layouts it covers. The release
+run of the revision's top ends SIGNOFF FAIL on the open item alone, since a
+release admits none, and ``make release`` exits 2 for it.
+``lock`` passed in all fourteen. The revision's top read its own lane's run
+in ``levels`` and counted each lane at that run's 23.02 mW in ``power``.
+Its figures at sign-off: setup +246.2 ps at SS and hold +10.3 ps, lane setup
++77.0 ps and hold +8.4 ps, static drop 0.93% of the top's 2% share and
+0.37% of the lane's 1%, power 115.59 mW for the engine and 23.02 mW for a
+lane, both under their goals. The revision's benches alone gave the lane
+99.5% of lines, 98.5% of branches, 27 of 30 mutants and 16 of 20 control
+mutants, and the top 99.2%, 98.4%, 25 and 18.
+
+The top's 25 of 30 is one under the release bar, and it is the one item
+that stays open (``signoff/pending``, ``runs/low_power.rst``). Survivor 2
+only adds reads of a window SRAM in idle cycles. The sign-off sets such a
+mutant aside as an unused read while the enable drives only the SRAM's
+pins, but not once the same enable also drives the SRAM's clock gate, so the
+row's reason starts with ``tool:``. ``make low-power-extra-reads`` stands
+in: both benches' workloads pass with every gated SRAM reading in every idle
+cycle and its output X outside real reads.
+
+Every own script in ``make signoff`` passed at the released configurations
+as in release 1.3, and on the revision::
+
+    RELAX PASS (lane: loop +348.4 ps, out of the loop +269.6 ps, slot update +199.2 ps)
+    SCAN SHIFT PASS: ops_lane, 4 chains of 1156, 1156, 1156, 1157 flops, 96 bits each, 19 s
+    VT MIX PASS: build/low_power/ops_lane/final/ops_lane.def: 336 of 23112 cells SLVT (1.5%), limit 25%
+    HOLD BUFFERS PASS: build/low_power/ops_lane/final/ops_lane.def: 167.74 of 3469.30 um2 of standard cells (4.84%), limit 10%
+    PASS  SS insertion, port to any flop             396.0 ps (at most 595)
+    PASS  SS global skew                              74.4 ps (at most 100)
+    PASS  FF global skew                              41.8 ps (at most 100)
+    setup failing endpoints 0   (flat timing, func and shift, SS and FF)
+    hold  failing endpoints 0   (flat timing, func and shift, SS and FF)
+    SCAN SHIFT PASS: ops_top, 16 chains of 1441, 1441, 1441, 1443, 1441, 1441, 1441, 1442, 1441,
+      1441, 1441, 1442, 1441, 1441, 1441, 1443 flops, 96 bits each, 97 s
+    VT MIX PASS: build/low_power/ops_top/final/ops_top.def: 162 of 22186 cells SLVT (0.7%), limit 25%
+    HOLD BUFFERS PASS: build/low_power/ops_top/final/ops_top.def: 213.09 of 3429.17 um2 of standard cells (6.21%), limit 10%
+    BUDGET PASS 179 ports of 4 lanes in 4 tables
+    VIEW COMPARE PASS: the SS view is within 5.0 ps of flat timing on 16 figures
+    VIEW COMPARE PASS: the FF view is within 5.0 ps of flat timing on 16 figures
+    TOP PINS PASS: the pins of build/low_power/ops_top/3_pdn.def are those of doc/integration_pins.rst
+    XPROP PASS: build/low_power/checks/xprop/run.log
+    LEF PASS: the low-power top's abstract equals release 1.2's
+    DESIGN PASS
+    GATES PASS: build/low_power/checks/gates/lane.log
+    GATES PASS: build/low_power/checks/gates/top.log
+    GATES PASS: build/low_power/checks/gates/extra/lane.log
+    GATES PASS: build/low_power/checks/gates/extra/top.log
+
+Each of these checks that has a damaged input also failed on it as
+expected, and so did each layout sum file's damaged copy.
+
+Release 1.4 is not signed off, because the top's mutant score stands open.
+Every other check of both revision configurations passed in both steps, and
+the five released configurations ended SIGNOFF PASS in both steps with their
+layouts equal to releases 1.2's and 1.3's sums.
+
+CI
+~~
+
+A first ``bash .ci/run`` on 37ab8f6, in a fresh clone beside the locked
+limits with an empty ``HOME``, passed (``14 passed, 0 failed``) in 19.4
+minutes while a release run shared the machine. The new steps are ``make
+low-power-source`` (the revision's copy, made once up front), ``make
+low-power-ci`` (the revision's lane through placement with its equivalence
+proof, its top placed on the lane's views, and the early sign-off of both)
+and ``make function-low-power`` (lock, design and bench of both revision
+configurations, the design-file comparison and the SRAM gate check, each
+with its damaged copy). They run in the background beside the released
+levels' flow.
+
+What stays weak
+~~~~~~~~~~~~~~~
+
+* The revision top's mutant score (above).
+* The revision lane keeps 7.4 ps on ``ring_in``'s minimum budget at FF.
+* The power figures rest on the kit's SRAM model and the specification's
+  estimates, and glitch power is left out.
+* The SRAM gate checks run the workload case of each bench, not every case.
+* A gated SRAM holds its output between accesses, so the sign-off's mutant
+  runs miss a late use of it (the top's control survivor 110). One hand run
+  of the project's gate check with that mutant applied failed on it
+  (``runs/low_power.rst``).
+* The lane's surviving mutants are 17, 23, 28, 94, 95, 98 and 101, and the
+  top's 2, 23, 25, 26, 31, 106 and 110, with their report lines in the
+  revision's sign-off runs. The bench is locked.
+* The weak points of releases 1.1 to 1.3 stand.
+
 Release 1.3 run
 ---------------
 

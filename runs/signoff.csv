@@ -25,6 +25,19 @@ ops_lane_900,setup_slack_ns,0.065208
 ops_lane_900,synth_cells,19573
 ops_lane_900,timed_endpoints,24614
 ops_lane_900,wire_length_um,160071
+ops_lane_low_power,bench_lane_cycles,17739
+ops_lane_low_power,cell_area_um2,3469.3
+ops_lane_low_power,core_area_um2,17478.5
+ops_lane_low_power,die_area_um2,17766.6
+ops_lane_low_power,excepted_endpoints,0
+ops_lane_low_power,exceptions,1
+ops_lane_low_power,hold_slack_ns,0.008401
+ops_lane_low_power,period_ns,1.25
+ops_lane_low_power,power_mw,23.0187
+ops_lane_low_power,setup_slack_ns,0.077041
+ops_lane_low_power,synth_cells,19634
+ops_lane_low_power,timed_endpoints,24635
+ops_lane_low_power,wire_length_um,157059
 ops_top,bench_block_cycles,4189
 ops_top,bench_lane_cycles,18148
 ops_top,cell_area_um2,3464.66
@@ -72,3 +85,19 @@ ops_top_eco_margin,setup_slack_ns,0.199113
 ops_top_eco_margin,synth_cells,14689
 ops_top_eco_margin,timed_endpoints,26211
 ops_top_eco_margin,wire_length_um,309691
+ops_top_low_power,bench_block_cycles,4189
+ops_top_low_power,bench_lane_cycles,18148
+ops_top_low_power,bench_margin_block_cycles,4350
+ops_top_low_power,cell_area_um2,3429.17
+ops_top_low_power,core_area_um2,103413
+ops_top_low_power,die_area_um2,104808
+ops_top_low_power,excepted_endpoints,8
+ops_top_low_power,exceptions,5
+ops_top_low_power,hold_slack_ns,0.010259
+ops_top_low_power,max_delays_ns,0.65
+ops_top_low_power,period_ns,1.25
+ops_top_low_power,power_mw,115.588
+ops_top_low_power,setup_slack_ns,0.246235
+ops_top_low_power,synth_cells,14687
+ops_top_low_power,timed_endpoints,26223
+ops_top_low_power,wire_length_um,299221
