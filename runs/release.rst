@@ -123,6 +123,11 @@ configurations, the design-file comparison and the SRAM gate check, each
 with its damaged copy). They run in the background beside the released
 levels' flow.
 
+One uninterrupted ``bash .ci/run`` on commit 93fe27f, which holds this
+record but for this paragraph, in a fresh clone beside the locked limits
+with an empty ``HOME`` and nothing else running, passed in 802 seconds
+(13.4 minutes, ``14 passed, 0 failed``).
+
 What stays weak
 ~~~~~~~~~~~~~~~
 
