@@ -21,3 +21,8 @@ proc eco_follow_edits {route_args extract_args} {
 proc eco_repair_routed {route_args extract_args} {
   repair_routed_timing -rounds 3 -hold_margin 5 -extract_args $extract_args -route_args $route_args
 }
+
+# Routing layers of the given nets, which the routers keep to.
+proc eco_keep_layers {nets layers} {
+  set_net_routing -layers $layers [lmap net $nets { $net getName }]
+}
