@@ -32,7 +32,7 @@ LANE_RTL ?= $(addprefix rtl/common/,clock_gate.sv sram_256x64.sv sram_256x128.sv
 LANE_FUNC_SDC := $(CONSTRAINTS)/ops_lane_func.sdc
 LANE_SLOW_LIBS := $(shell echo 'source flow/common/kit.tcl; puts [concat $$cell_libs(SS) $$macro_libs]' | tclsh)
 LANE_SETUP := flow/common/kit.tcl flow/common/setup.tcl flow/common/checks.tcl flow/ops_lane/setup.tcl \
-  $(LANE_FUNC_SDC) $(FLOW_GRADE)
+  $(LANE_FUNC_SDC) $(FLOW_GRADE) $(FLOW_GRADE_FILES)
 
 # LANE SYNTHESIS
 $(LANE)/synth/ops_lane.v: $(LANE)/stamps/synth
@@ -64,7 +64,16 @@ $(eval $(call lane_stage,pdn,flow/ops_lane/pdn.tcl,$(LANE)/2_floorplan.odb,$(LAN
 $(eval $(call lane_stage,scan_swap,flow/scan/swap.tcl,$(LANE)/3_pdn.odb,$(LANE)/4_scan_swap.odb))
 $(eval $(call lane_stage,global_place,flow/ops_lane/global_place.tcl,$(LANE)/4_scan_swap.odb,$(LANE)/5_global_place.odb))
 $(eval $(call lane_stage,scan_stitch,flow/scan/stitch.tcl,$(LANE)/5_global_place.odb,$(LANE)/6_scan_stitch.odb))
-$(eval $(call lane_stage,detail_place,flow/ops_lane/detail_place.tcl,$(LANE)/6_scan_stitch.odb,$(LANE)/7_detail_place.odb))
+
+# SPARE CELLS
+# A variant that names FLOW_SPARES places spare cells after the stitch, and the rest of the flow
+# reads that database. Other builds go from the stitch straight to detailed placement.
+LANE_STITCHED := $(LANE)/6_scan_stitch.odb
+ifdef FLOW_SPARES
+$(eval $(call lane_stage,spares,$(FLOW_SPARES),$(LANE)/6_scan_stitch.odb,$(LANE)/6_spares.odb))
+LANE_STITCHED := $(LANE)/6_spares.odb
+endif
+$(eval $(call lane_stage,detail_place,flow/ops_lane/detail_place.tcl,$(LANE_STITCHED),$(LANE)/7_detail_place.odb))
 $(eval $(call lane_stage,cts,flow/ops_lane/cts.tcl,$(LANE)/7_detail_place.odb,$(LANE)/8_cts.odb))
 $(eval $(call lane_stage,route,flow/ops_lane/route.tcl,$(LANE)/8_cts.odb,$(LANE)/9_route.odb,flow/ops_lane/reserve_tracks.tcl))
 $(eval $(call lane_stage,eco,flow/ops_lane/eco.tcl,$(LANE)/9_route.odb,$(LANE)/9_eco.odb))
@@ -120,16 +129,16 @@ $(LANE)/stamps/views_%: FORCE $(LANE_FINAL)/ops_lane.odb flow/ops_lane/views.tcl
 lane-views: $(LANE_VIEWS)
 
 # LANE EQUIVALENCE
-# The netlist after scan stitching, less its scan outputs, against the RTL with scan_en held at 0.
+# The netlist after scan stitching (and spare cells, where a variant has them), less its scan outputs, against the RTL with scan_en held at 0.
 # Both start from the lane's reset, which the top holds for at least 12 cycles.
 LANE_EQ := $(LANE)/equivalence
 
 $(LANE_EQ)/in/net.v: $(LANE)/stamps/eq_netlist
 	@mkdir -p $(@D)
-	@$(call place_and_route,ops_lane,flow/scan/equivalence_netlist.tcl,$(LANE)/6_scan_stitch.odb,$@,$(LANE)/reports/eq_netlist.log) \
+	@$(call place_and_route,ops_lane,flow/scan/equivalence_netlist.tcl,$(LANE_STITCHED),$@,$(LANE)/reports/eq_netlist.log) \
 	  || { tail -30 $(LANE)/reports/eq_netlist.log; exit 1; }
 
-$(LANE)/stamps/eq_netlist: FORCE $(LANE)/6_scan_stitch.odb flow/scan/equivalence_netlist.tcl $(LANE_SETUP)
+$(LANE)/stamps/eq_netlist: FORCE $(LANE_STITCHED) flow/scan/equivalence_netlist.tcl $(LANE_SETUP)
 	@$(call stamp,$^,$(call place_and_route,ops_lane,flow/scan/equivalence_netlist.tcl,,,))
 
 $(LANE_EQ)/in/ref.v: $(LANE)/stamps/synth $(LANE)/synth/ops_lane.v
@@ -225,6 +234,8 @@ FORCE:
 -include flow/ops_top/eco_margin.mk
 -include flow/grade_900/grade.mk
 -include flow/low_power/low_power.mk
+-include flow/spares/spares.mk
+-include flow/eco_keep/keep.mk
 
 # HAND-OFF VIEWS
 include flow/views.mk
@@ -237,12 +248,38 @@ include flow/ops_top/pins.mk
 checks-ci: checks
 
 # RELEASE
-# The release bars at every configuration, after the whole sign-off. Nothing may be open at a release.
-.PHONY: release release-runs
+# The whole sign-off of every configuration, then the release bars, at which nothing may be open,
+# at release 1.5's three configurations, and the sums of the layouts of releases 1.2, 1.3 and 1.4,
+# whose sources and layouts are unchanged (the sums and the lock show it), so their own release
+# runs are not repeated (make release-runs-all runs them too).
+.PHONY: release release-runs release-runs-all
 release: signoff
 	@$(MAKE) --no-print-directory release-runs
 
 release-runs:
+	@status=0; \
+	$(MAKE) --no-print-directory spares-release-runs || status=1; \
+	$(MAKE) --no-print-directory eco-keep-release-runs || status=1; \
+	$(MAKE) --no-print-directory release-1-2-sums release-1-2-sums-bad release-1-3-sums release-1-3-sums-bad || status=1; \
+	exit $$status
+
+# EARLIER RELEASES' LAYOUTS
+# The layouts of an earlier release must be rebuilt byte for byte: make release-1-2-sums checks the
+# files that runs/release_1_2.sha256 lists, and so on. The damaged copy of the sums has one digit
+# changed and must fail.
+release-%-sums:
+	@sha256sum --strict -c runs/release_$(subst -,_,$*).sha256 \
+	  || { echo "SUMS FAIL: a release $(subst -,.,$*) layout was not rebuilt exactly"; exit 1; }
+	@echo "SUMS PASS: the DEF and GDS that runs/release_$(subst -,_,$*).sha256 lists equal release $(subst -,.,$*)'s"
+
+release-%-sums-bad:
+	@mkdir -p $(BUILD)/checks
+	@sed '1s/^./0/; 1s/^0/1/' runs/release_$(subst -,_,$*).sha256 > $(BUILD)/checks/release_$(subst -,_,$*)_damaged.sha256
+	@! cmp -s runs/release_$(subst -,_,$*).sha256 $(BUILD)/checks/release_$(subst -,_,$*)_damaged.sha256 \
+	  || { echo "CHECK FAIL: sums not damaged"; exit 1; }
+	@$(call expect_failure,sha256sum --strict -c $(BUILD)/checks/release_$(subst -,_,$*)_damaged.sha256,FAILED,$(BUILD)/checks/release_$(subst -,_,$*)_sums_bad.log)
+
+release-runs-all: release-runs
 	@status=0; \
 	signoff run $(LANE_CONFIG) --release -j 8 --out $(BUILD)/signoff/lane_release || status=1; \
 	signoff run $(TOP_CONFIG) --release -j 8 --out $(BUILD)/signoff/top_release || status=1; \

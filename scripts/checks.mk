@@ -75,8 +75,10 @@ check-xprop-bad:
 # Flat top: the top netlist with the lane netlist under each lane instance.
 SCAN := $(CHECKS)/scan_shift
 SCAN_CELL_VERILOG ?=
+# A variant with spare flops names them in SCAN_SPARES; they may stand outside the chains.
 scan_shift = python3 scripts/scan_shift/scan_shift.py $(1) $(addprefix --liberty ,$(CHECK_LIBS)) \
-  $(addprefix --model ,$(CHECK_SRAM_MODELS)) $(addprefix --cell-verilog ,$(SCAN_CELL_VERILOG))
+  $(addprefix --model ,$(CHECK_SRAM_MODELS)) $(addprefix --cell-verilog ,$(SCAN_CELL_VERILOG)) \
+  $(addprefix --spare ,$(SCAN_SPARES))
 
 check-scan-lane:
 	@$(call scan_shift,run --top ops_lane --netlist $(CHECK_LANE_NETLIST) --work $(SCAN)/lane)

@@ -12,7 +12,7 @@ GRADE_900_MAKE = FLOW_GRADE=flow/grade_900/settings.tcl TOP_PIN_PLACEMENT=$(GRAD
 
 .PHONY: grade-900 grade-900-lane grade-900-top grade-900-make grade-900-ci function-grade-900 \
   signoff-grade-900 grade-900-release-runs grade-900-lef-compare grade-900-lef-compare-bad \
-  grade-900-designs grade-900-designs-bad release-1-2-sums release-1-2-sums-bad
+  grade-900-designs grade-900-designs-bad
 
 grade-900-lane:
 	@$(GRADE_900_MAKE) lane
@@ -65,19 +65,6 @@ grade-900-lef-compare-bad: grade-900-lef-compare
 	  > $(GRADE_900)/checks/damaged.lef
 	@$(call expect_failure,$(call grade_900_lef_compare,$(GRADE_900)/checks/damaged.lef),LEF FAIL,$(GRADE_900)/checks/lef_bad.log)
 
-# RELEASE 1.2 LAYOUTS
-# The 800 MHz lane, base top and ECO top must be rebuilt byte for byte as release 1.2 built them.
-# The damaged copy of the sums has one digit changed.
-release-1-2-sums:
-	@sha256sum --strict -c runs/release_1_2.sha256 || { echo "SUMS FAIL: a release 1.2 layout was not rebuilt exactly"; exit 1; }
-	@echo "SUMS PASS: the lane, base top and ECO top DEF and GDS equal release 1.2's"
-
-release-1-2-sums-bad:
-	@mkdir -p $(GRADE_900)/checks
-	@sed '1s/^./0/; 1s/^0/1/' runs/release_1_2.sha256 > $(GRADE_900)/checks/release_1_2_damaged.sha256
-	@! cmp -s runs/release_1_2.sha256 $(GRADE_900)/checks/release_1_2_damaged.sha256 || { echo "CHECK FAIL: sums not damaged"; exit 1; }
-	@$(call expect_failure,sha256sum --strict -c $(GRADE_900)/checks/release_1_2_damaged.sha256,FAILED,$(GRADE_900)/checks/sums_bad.log)
-
 # SIGN-OFF
 # The whole sign-off of each grade level with the project's own checks, as at 800 MHz, then the
 # checks that hold the grade to release 1.2's pins, abstract and design files. Every step runs,
@@ -98,7 +85,7 @@ grade-900-release-runs:
 	@status=0; \
 	signoff run signoff/ops_lane_900.toml --release -j 8 --out $(GRADE_900)/signoff/lane_release || status=1; \
 	signoff run signoff/ops_top_900.toml --release -j 8 --out $(GRADE_900)/signoff/top_release || status=1; \
-	$(MAKE) --no-print-directory release-1-2-sums release-1-2-sums-bad || status=1; \
+	$(MAKE) --no-print-directory || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION

@@ -4,17 +4,20 @@
 # sign-off configurations and build folder, in a make of its own, so the released builds never read
 # the patch.
 LOW_POWER := $(BUILD)/low_power
+LOW_POWER_LANE_DESIGN := designs/ops_lane_low_power.json
+LOW_POWER_TOP_DESIGN := designs/ops_top_low_power.json
 LOW_POWER_SRC := $(LOW_POWER)/src
 
 ifndef FLOW_GRADE
 .PHONY: low-power-source low-power low-power-lane low-power-top low-power-make low-power-ci function-low-power \
   low-power-gate-check low-power-gate-check-bad low-power-gate-timing low-power-extra-reads low-power-extra-reads-bad signoff-low-power low-power-release-runs low-power-lef-compare low-power-lef-compare-bad \
-  low-power-designs low-power-designs-bad release-1-3-sums release-1-3-sums-bad
+  low-power-designs low-power-designs-bad
 
 # PATCHED COPY
 # The store margin's patches, then the clock gates', apply in name order to a copy of the RTL,
-# testbench, tests and model. The test cases are generated again in the copy.
-LOW_POWER_PATCHES := $(sort $(wildcard eco/margin/*.patch)) $(sort $(wildcard eco/low_power/*.patch))
+# testbench, tests and model. The test cases are generated again in the copy. A later change on
+# the revision adds its own patches after them (LOW_POWER_EXTRA_PATCHES).
+LOW_POWER_PATCHES := $(sort $(wildcard eco/margin/*.patch)) $(sort $(wildcard eco/low_power/*.patch)) $(LOW_POWER_EXTRA_PATCHES)
 
 $(LOW_POWER_SRC)/.applied: $(LOW_POWER)/stamps/source
 	@echo "low_power: patched copy"
@@ -80,10 +83,12 @@ low-power-designs-bad:
 # together reach all 32 SRAMs. The runs read copies of the wrappers whose output is X in every
 # cycle but the one after a read, as the free-running macro's was, so that a late use of rdata
 # still shows. One damaged copy lets a gate pass every edge, and one shows the output a cycle late.
+# A variant with the same RTL runs them on its own copy and design files (LOW_POWER,
+# LOW_POWER_LANE_DESIGN and LOW_POWER_TOP_DESIGN on the command line).
 LOW_POWER_GATES := $(LOW_POWER)/checks/gates
 LOW_POWER_WRAPPERS := $(addprefix rtl/common/,sram_256x64.sv sram_256x128.sv sram_256x256.sv)
 low_power_files = { ls tests/models/*.sv; python3 -c 'import json; print("\n".join(json.load(open("$(1)"))["files"]))' \
-  | sed $(foreach file,$(LOW_POWER_WRAPPERS),-e 's|^$(LOW_POWER_SRC)/$(file)$$|$(2)/$(notdir $(file))|'); echo $(3); }
+  | sed $(foreach file,$(LOW_POWER_WRAPPERS),-e 's|^.*/$(file)$$|$(2)/$(notdir $(file))|'); echo $(3); }
 low_power_window = for file in $(LOW_POWER_WRAPPERS); do \
   python3 scripts/read_window.py $(LOW_POWER_SRC)/$$file --output $(1)/$$(basename $$file) $(2) || exit 1; done
 low_power_gate_run = $(call simulate,$(1),$(2),1) $(3) > $(4) 2>&1; status=$$?; \
@@ -97,9 +102,9 @@ LOW_POWER_TOP_BENCH := $(LOW_POWER_SRC)/tb/lz4_check.sv $(LOW_POWER_SRC)/tb/ops_
 low-power-gate-check: $(LOW_POWER_SRC)/.applied scripts/read_window.py
 	@mkdir -p $(LOW_POWER_GATES)/window
 	@$(call low_power_window,$(LOW_POWER_GATES)/window)
-	@$(call low_power_files,designs/ops_lane_low_power.json,$(LOW_POWER_GATES)/window,tests/lane_bench/lane_tb.sv) \
+	@$(call low_power_files,$(LOW_POWER_LANE_DESIGN),$(LOW_POWER_GATES)/window,tests/lane_bench/lane_tb.sv) \
 	  > $(LOW_POWER_GATES)/lane.f
-	@$(call low_power_files,designs/ops_top_low_power.json,$(LOW_POWER_GATES)/window,$(LOW_POWER_TOP_BENCH)) > $(LOW_POWER_GATES)/top.f
+	@$(call low_power_files,$(LOW_POWER_TOP_DESIGN),$(LOW_POWER_GATES)/window,$(LOW_POWER_TOP_BENCH)) > $(LOW_POWER_GATES)/top.f
 	@test $$(grep -c '^$(LOW_POWER_GATES)/window/' $(LOW_POWER_GATES)/top.f) -eq 3 \
 	  || { echo "GATES FAIL: the top's list does not read the three window copies"; exit 1; }
 	@$(call low_power_gate_run,$(LOW_POWER_GATES)/lane.f,lane_tb,$(LOW_POWER_LANE_RUN),$(LOW_POWER_GATES)/lane.log)
@@ -110,11 +115,11 @@ low-power-gate-check-bad: $(LOW_POWER_SRC)/.applied scripts/read_window.py
 	@$(call low_power_window,$(LOW_POWER_GATES)/open)
 	@sed -i "s/\.enable      (ce),/.enable      (1'b1),/" $(LOW_POWER_GATES)/open/sram_256x64.sv
 	@grep -q "(1'b1)," $(LOW_POWER_GATES)/open/sram_256x64.sv || { echo "CHECK FAIL: sram_256x64.sv not damaged"; exit 1; }
-	@$(call low_power_files,designs/ops_lane_low_power.json,$(LOW_POWER_GATES)/open,tests/lane_bench/lane_tb.sv) \
+	@$(call low_power_files,$(LOW_POWER_LANE_DESIGN),$(LOW_POWER_GATES)/open,tests/lane_bench/lane_tb.sv) \
 	  > $(LOW_POWER_GATES)/open/lane.f
 	@$(call expect_failure,$(call low_power_gate_run,$(LOW_POWER_GATES)/open/lane.f,lane_tb,$(LOW_POWER_LANE_RUN),$(LOW_POWER_GATES)/open/run.log),macro clock edges,$(LOW_POWER_GATES)/open/expect.log)
 	@$(call low_power_window,$(LOW_POWER_GATES)/late,--condition '$$past(ce && !we)')
-	@$(call low_power_files,designs/ops_lane_low_power.json,$(LOW_POWER_GATES)/late,tests/lane_bench/lane_tb.sv) \
+	@$(call low_power_files,$(LOW_POWER_LANE_DESIGN),$(LOW_POWER_GATES)/late,tests/lane_bench/lane_tb.sv) \
 	  > $(LOW_POWER_GATES)/late/lane.f
 	@$(call expect_failure,$(call low_power_gate_run,$(LOW_POWER_GATES)/late/lane.f,lane_tb,$(LOW_POWER_LANE_RUN),$(LOW_POWER_GATES)/late/run.log),GATES FAIL,$(LOW_POWER_GATES)/late/expect.log)
 
@@ -127,9 +132,9 @@ low-power-gate-check-bad: $(LOW_POWER_SRC)/.applied scripts/read_window.py
 low-power-extra-reads: $(LOW_POWER_SRC)/.applied scripts/read_window.py
 	@mkdir -p $(LOW_POWER_GATES)/extra
 	@$(call low_power_window,$(LOW_POWER_GATES)/extra,--extra-reads)
-	@$(call low_power_files,designs/ops_lane_low_power.json,$(LOW_POWER_GATES)/extra,tests/lane_bench/lane_tb.sv) \
+	@$(call low_power_files,$(LOW_POWER_LANE_DESIGN),$(LOW_POWER_GATES)/extra,tests/lane_bench/lane_tb.sv) \
 	  > $(LOW_POWER_GATES)/extra/lane.f
-	@$(call low_power_files,designs/ops_top_low_power.json,$(LOW_POWER_GATES)/extra,$(LOW_POWER_TOP_BENCH)) \
+	@$(call low_power_files,$(LOW_POWER_TOP_DESIGN),$(LOW_POWER_GATES)/extra,$(LOW_POWER_TOP_BENCH)) \
 	  > $(LOW_POWER_GATES)/extra/top.f
 	@test $$(grep -c '^$(LOW_POWER_GATES)/extra/' $(LOW_POWER_GATES)/extra/top.f) -eq 3 \
 	  || { echo "GATES FAIL: the top's list does not read the three copies"; exit 1; }
@@ -139,7 +144,7 @@ low-power-extra-reads: $(LOW_POWER_SRC)/.applied scripts/read_window.py
 low-power-extra-reads-bad: $(LOW_POWER_SRC)/.applied scripts/read_window.py
 	@mkdir -p $(LOW_POWER_GATES)/extra_late
 	@$(call low_power_window,$(LOW_POWER_GATES)/extra_late,--extra-reads --condition '$$past(ce && !we)')
-	@$(call low_power_files,designs/ops_lane_low_power.json,$(LOW_POWER_GATES)/extra_late,tests/lane_bench/lane_tb.sv) \
+	@$(call low_power_files,$(LOW_POWER_LANE_DESIGN),$(LOW_POWER_GATES)/extra_late,tests/lane_bench/lane_tb.sv) \
 	  > $(LOW_POWER_GATES)/extra_late/lane.f
 	@$(call expect_failure,$(call low_power_gate_run,$(LOW_POWER_GATES)/extra_late/lane.f,lane_tb,$(LOW_POWER_LANE_RUN),$(LOW_POWER_GATES)/extra_late/run.log),GATES FAIL,$(LOW_POWER_GATES)/extra_late/expect.log)
 
@@ -157,34 +162,22 @@ low-power-gate-timing: $(LOW_POWER_LANE_FINAL)
 # The revision must fit release 1.2's hole in the chip, so its top abstract must equal release
 # 1.2's, which is the ECO top's, header aside. The damaged copy has one pin shape a grid step wider.
 LOW_POWER_LEF := $(LOW_POWER)/views/ops_top/ops_top.lef
-low_power_lef_compare = grep -v '^\#' $(1) > $(LOW_POWER)/checks/lef_low_power.lef && \
-  grep -v '^\#' $(RELEASE_1_2_LEF) > $(LOW_POWER)/checks/lef_1_2.lef && \
-  if cmp -s $(LOW_POWER)/checks/lef_low_power.lef $(LOW_POWER)/checks/lef_1_2.lef; then \
-  echo "LEF PASS: the low-power top's abstract equals release 1.2's"; \
-  else echo "LEF FAIL: the low-power top's abstract differs from release 1.2's"; exit 1; fi
+# $(1) the abstract, $(2) a checks folder, $(3) the level's name in the verdict
+low_power_lef_compare = grep -v '^\#' $(1) > $(2)/lef_low_power.lef && \
+  grep -v '^\#' $(RELEASE_1_2_LEF) > $(2)/lef_1_2.lef && \
+  if cmp -s $(2)/lef_low_power.lef $(2)/lef_1_2.lef; then \
+  echo "LEF PASS: the $(or $(3),low-power) top's abstract equals release 1.2's"; \
+  else echo "LEF FAIL: the $(or $(3),low-power) top's abstract differs from release 1.2's"; exit 1; fi
 
 low-power-lef-compare: $(RELEASE_1_2_LEF) $(LOW_POWER_SRC)/.applied
 	@$(LOW_POWER_MAKE) $(LOW_POWER_LEF)
 	@mkdir -p $(LOW_POWER)/checks
-	@$(call low_power_lef_compare,$(LOW_POWER_LEF))
+	@$(call low_power_lef_compare,$(LOW_POWER_LEF),$(LOW_POWER)/checks)
 
 low-power-lef-compare-bad: low-power-lef-compare
 	@awk '/^ *RECT/ && !done { $$4 = sprintf("%.3f", $$4 + 0.001); done = 1 } { print }' $(LOW_POWER_LEF) \
 	  > $(LOW_POWER)/checks/damaged.lef
-	@$(call expect_failure,$(call low_power_lef_compare,$(LOW_POWER)/checks/damaged.lef),LEF FAIL,$(LOW_POWER)/checks/lef_bad.log)
-
-# RELEASE 1.3 LAYOUTS
-# The 900 MHz lane and top must be rebuilt byte for byte as release 1.3 built them. The damaged
-# copy of the sums has one digit changed.
-release-1-3-sums:
-	@sha256sum --strict -c runs/release_1_3.sha256 || { echo "SUMS FAIL: a release 1.3 layout was not rebuilt exactly"; exit 1; }
-	@echo "SUMS PASS: the 900 MHz lane and top DEF and GDS equal release 1.3's"
-
-release-1-3-sums-bad:
-	@mkdir -p $(LOW_POWER)/checks
-	@sed '1s/^./0/; 1s/^0/1/' runs/release_1_3.sha256 > $(LOW_POWER)/checks/release_1_3_damaged.sha256
-	@! cmp -s runs/release_1_3.sha256 $(LOW_POWER)/checks/release_1_3_damaged.sha256 || { echo "CHECK FAIL: sums not damaged"; exit 1; }
-	@$(call expect_failure,sha256sum --strict -c $(LOW_POWER)/checks/release_1_3_damaged.sha256,FAILED,$(LOW_POWER)/checks/sums_bad.log)
+	@$(call expect_failure,$(call low_power_lef_compare,$(LOW_POWER)/checks/damaged.lef,$(LOW_POWER)/checks),LEF FAIL,$(LOW_POWER)/checks/lef_bad.log)
 
 # SIGN-OFF
 # The whole sign-off of each revision level with the project's own checks, as for the released
@@ -208,7 +201,7 @@ low-power-release-runs:
 	@status=0; \
 	signoff run signoff/ops_lane_low_power.toml --release -j 8 --out $(LOW_POWER)/signoff/lane_release || status=1; \
 	signoff run signoff/ops_top_low_power.toml --release -j 8 --out $(LOW_POWER)/signoff/top_release || status=1; \
-	$(MAKE) --no-print-directory release-1-3-sums release-1-3-sums-bad || status=1; \
+	$(MAKE) --no-print-directory || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION

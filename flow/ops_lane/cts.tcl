@@ -37,6 +37,27 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $clock_buffers \
   -max_skew 30 -max_slew 50 -apply_ndr root_only
 
+# TREE ROOT
+# Where a grade's settings give lane_root_reach, the tree's root buffer moves onto the way from the
+# clk pin to where the tree builder put it, at most that far from the pin (Manhattan), so that the
+# top's legs see a short wire at the lane's clock pin. It is legalized with the SRAM buffers.
+if {[info exists lane_root_reach]} {
+  set root [$block findInst clkbuf_0_clk]
+  if {$root eq "NULL"} { error "no root buffer clkbuf_0_clk" }
+  set pin_box [[$block findBTerm clk] getBBox]
+  set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+  set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
+  lassign [$root getLocation] rx ry
+  set reach [ord::microns_to_dbu $lane_root_reach]
+  set distance [expr {abs($rx - $px) + abs($ry - $py)}]
+  if {$distance > $reach} {
+    set scale [expr {$reach / $distance}]
+    $root setLocation [expr {int($px + $scale * ($rx - $px))}] [expr {int($py + $scale * ($ry - $py))}]
+  }
+  puts [format "tree root: %.1f um from the clk pin, placed %.1f um from it" \
+    [ord::dbu_to_microns [expr {int($distance)}]] [ord::dbu_to_microns [expr {int(min($distance, $reach))}]]]
+}
+
 # SRAM CLOCK PINS
 # Each SRAM gets a buffer of its own at its clock pin, fed from the input of the leaf buffer that
 # stands nearest, so that it sees one buffer and a short wire as the flops of that leaf do. Hung on

@@ -47,7 +47,12 @@ $(eval $(call top_stage,pdn,flow/ops_top/pdn.tcl,$(TOP)/2_floorplan.odb,$(TOP)/3
 $(eval $(call top_stage,scan_swap,flow/scan/swap.tcl,$(TOP)/3_pdn.odb,$(TOP)/4_scan_swap.odb))
 $(eval $(call top_stage,global_place,flow/ops_top/global_place.tcl,$(TOP)/4_scan_swap.odb,$(TOP)/5_global_place.odb))
 $(eval $(call top_stage,scan_stitch,flow/ops_top/scan_stitch.tcl,$(TOP)/5_global_place.odb,$(TOP)/6_scan_stitch.odb))
-$(eval $(call top_stage,detail_place,flow/ops_top/detail_place.tcl,$(TOP)/6_scan_stitch.odb,$(TOP)/7_detail_place.odb))
+TOP_STITCHED := $(TOP)/6_scan_stitch.odb
+ifdef FLOW_SPARES
+$(eval $(call top_stage,spares,$(FLOW_SPARES),$(TOP)/6_scan_stitch.odb,$(TOP)/6_spares.odb))
+TOP_STITCHED := $(TOP)/6_spares.odb
+endif
+$(eval $(call top_stage,detail_place,flow/ops_top/detail_place.tcl,$(TOP_STITCHED),$(TOP)/7_detail_place.odb))
 $(eval $(call top_stage,clock_tree,flow/ops_top/clock_tree.tcl,$(TOP)/7_detail_place.odb,$(TOP)/8_clock_tree.odb))
 $(eval $(call top_stage,repair,flow/ops_top/repair.tcl,$(TOP)/8_clock_tree.odb,$(TOP)/9_repair.odb))
 $(eval $(call top_stage,global_route,flow/ops_top/global_route.tcl,$(TOP)/9_repair.odb,$(TOP)/10_global_route.odb))

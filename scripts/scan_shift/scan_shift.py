@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import json
 import os
 import random
@@ -331,6 +332,11 @@ def discover(args):
             "members": [flat.leaves[index][0] for index in members],
         })
     stray = [flat.leaves[index][0] for index in chains.scan_flops() if index not in on_chains]
+    spares = [name for name in stray if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.spare)]
+    if spares:
+        print(f"scan shift: {len(spares)} spare flops outside the chains ({', '.join(args.spare)}): "
+              f"a spare flop joins a chain only when a metal change takes it")
+    stray = [name for name in stray if name not in spares]
     if stray:
         raise CheckError(f"{len(stray)} scan flops are on no chain, such as {', '.join(stray[:5])}")
     return flat, library, results
@@ -428,6 +434,8 @@ def main():
     parser.add_argument("--timeout", type=int, default=1500)
     parser.add_argument("--mode", choices=["enable", "cut"], default="enable")
     parser.add_argument("--output")
+    parser.add_argument("--spare", action="append", default=[],
+                        help="name pattern of spare flops, which may stand outside the chains")
     args = parser.parse_args()
     for path in args.netlist + args.liberty + args.model + args.cell_verilog:
         if not os.path.isfile(path):
