@@ -45,27 +45,35 @@ marker, so the first data beat after reset is beat 0 of a block, and every
 A configuration packet is a single beat with ``in_type`` = 1. It may stand
 anywhere in the stream, between blocks or between the beats of a block.
 
-=========================  ==========================  ===========  ===============
-Field                      Bits of ``in_data``         Reset value  Range after clamping
-=========================  ==========================  ===========  ===============
-chain depth ``D``          ``[2:0]``                   4            1 to 4
-sufficient length ``S``    ``[13:8]``                  32           8 to 32
-store margin ``M``         ``[18:16]``                 0            0 to 7
-=========================  ==========================  ===========  ===============
+=========================  ==========================  ===========  ===========  ===============
+Field                      Bits of ``in_data``         Keep bit     Reset value  Range after clamping
+=========================  ==========================  ===========  ===========  ===============
+chain depth ``D``          ``[2:0]``                   ``[3]``      4            1 to 4
+sufficient length ``S``    ``[13:8]``                  ``[14]``     32           8 to 32
+store margin ``M``         ``[18:16]``                 ``[19]``     0            0 to 7
+=========================  ==========================  ===========  ===========  ===============
 
 Bits ``[18:16]`` are read from release 1.2 on and ignored by release 1.1.
-Other bits are ignored. A field below its range is raised to the lowest
-value and one above it is lowered to the highest (``D`` = 0 gives 1,
+The keep bits are read from release 1.5 on and ignored by release 1.4 and
+earlier, so a packet with 0 in them writes all three fields in every
+release. Other bits are ignored. A field below its range is raised to the
+lowest value and one above it is lowered to the highest (``D`` = 0 gives 1,
 ``S`` = 63 gives 32). Every value of ``M`` is in range, so it is never
 clamped.
+
+A field whose keep bit is 1 is not read. It is not clamped and has no
+effect, and its setting keeps the value that it had before the packet
+(``D`` = 7 with bit 3 at 1 leaves ``D`` as it stands). Fields whose keep bits
+are 0 are written as above. A packet with all three keep bits at 1 changes
+nothing.
 
 A block uses the configuration that stands when its first data beat is
 accepted. A packet that arrives in the middle of a block therefore applies
 from the next block. When several packets arrive before the same block
-starts, the last one wins, because every packet carries all three fields.
-The engine holds one pending configuration, which each packet overwrites.
-A configuration packet therefore never needs space, never causes
-``in_ready`` to fall, and never waits behind an incomplete block.
+starts, each setting takes the value of the last packet that wrote it.
+The engine holds one pending configuration, which each packet updates
+field by field. A configuration packet therefore never needs space, never
+causes ``in_ready`` to fall, and never waits behind an incomplete block.
 
 ``in_ready`` is driven from a register and does not depend on ``in_valid``
 or ``in_type`` in the same cycle.
@@ -140,7 +148,8 @@ From then until release, no port and no lane link accepts or presents a
 beat. After ``rst_n`` rises, ``in_ready`` rises within 24 cycles, and the
 first data beat accepted is beat 0 of a block. All staged and partly
 compressed blocks are lost, and the configuration returns to its reset
-values. The host must withdraw a beat that it holds during reset, and resend
+values, also when a packet with keep bits at 1 stands on ``in_data`` during
+the reset. The host must withdraw a beat that it holds during reset, and resend
 from its start every block whose output block it has not received in full.
 SRAM contents are not reset, and no output depends on them after a reset.
 
