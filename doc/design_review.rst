@@ -302,3 +302,100 @@ driving one macro clock pin (25 fF) and 4 fF of wire. That gave L1 to L9.
      - none
      - The sums stand. The sign-off's ``power`` check reads the gated macro clock pins from the simulated activity.
      - sign-off ``power_mw`` goals of 31.5 mW and 156 mW
+
+Spare cells and keep bits
+-------------------------
+
+The plan of release 1.5 (``doc/eco_keep.rst``) was reviewed against the
+requirements before the work was planned, which gave S1 to S5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - A spare flop with a tied clock is an unclocked register: the flow's constraint check (``check_setup -no_clock``) stops the stitch, placement and later stages, the sign-off's ``constrained`` check fails and the clock report finds no arrival.
+     - high
+     - Each group's flop is clocked from the ungated clock net before the tree is built, left free so that the tree builder balances it as a sink, and counted as a sink in the clock report.
+     - spare lane and top sign-off ``constrained`` and ``clocks``; ``make top-clock-report``
+   * - S2
+     - The kit has no multiplexer, enable flop or synchronous-reset flop, so the pending bits hold through AND-OR logic with the reset and a shared select folded in. Gating only the load term lets a kept field load 0 (D out of its range), and gating a select that carries the reset blocks a reset while a keep packet stands on ``in_data``.
+     - medium
+     - The cone trace comes first; each field gets its own hold and load selects, both gated, with the reset kept first; the edited netlist is proved before it is routed.
+     - ``make eco-keep-equivalence``; the ECO bench's reset-with-keep-bits case; sign-off ``equiv`` and ``rtl``
+   * - S3
+     - A pending row is keyed by the configuration's name, so the revision top's ``tool:`` row does not cover the spare top, whose identical draw keeps survivor 2, and the ECO top's draw holds the same lane mutant. A release with only three configurations signed off would not be one ``make signoff`` at every level.
+     - medium
+     - A ``tool:`` row for each configuration that keeps survivor 2, the ECO bench after survivors 23, 25, 26 and 31, ``make signoff`` over all ten configurations, and release 1.5 stated as not signed off while a ``tool:`` row stands.
+     - ``signoff/pending``; ``make low-power-extra-reads`` on each copy; ``runs/release.rst``
+   * - S4
+     - The kit has no antenna diode and its LEF no antenna rules, and every release verdict lists ``antenna`` as not applicable.
+     - low
+     - No diode spares, and no antenna repair in the ECO.
+     - sign-off ``antenna`` (not applicable, with its reason)
+   * - S5
+     - Connecting a pin of a ``dont_touch`` instance stops the script (ODB-0369), and repair sizes or removes buffers that are not ``dont_touch``.
+     - low
+     - Ties are connected before ``dont_touch`` is set in the base; the ECO clears and sets it again on exactly the cells that it edits, and lists them.
+     - spare stage report; ``build/eco_keep/reports/eco_keep.rpt``
+
+A reviewer with no part in the plan then worked concrete cases through it
+before the first spare layout: a packet with one keep bit in each cycle of a
+block's start, packets racing a block's first beat, reset in mid-packet and
+with a keep packet on ``in_data``, the spare mix against this change and
+against one that needs a register, a group's distance and wire delay at SS,
+hold of a spare's new path at FF, the router touching a held layer, the
+frozen check's view of a tie cell that loses a load, and the equivalence and
+scan checks with spares in the netlist. The gate-level claims were checked on
+all twelve D cones of release 1.4's top netlist, over every input combination
+(1,024, 65,536 and 1,024 cases), with no mismatch. That gave K1 to K7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - K1
+     - The ECO routes the changed nets on the routed top, where the router also moves neighbours and trunks, so the frozen M6 to M9 and their vias can change while a ``nets_rerouted`` bound of twice the changed nets would not show it.
+     - high
+     - The route's result is checked layer by layer against the base. Nets that lose pins are routed whole on M2 to M5; nets that only gain a pin keep their wires. The first tries moved M6: a long branch to a keep bit's net took M6 and M7, and a layer bound on that net straightened an M6 jog of it. The spares were then taken beside the keep-bit registers, which left M6 to M9 unchanged and no neighbour moved, and the bound is the 17 changed nets.
+     - ``make eco-keep-masks`` (and its damaged copy); sign-off ``frozen``
+   * - K2
+     - The spare pitch was derived from one wire leg and one gate, but a change in series has two legs and, here, two spares: 110 to 140 ps for this ECO, and 90 to 110 ps for a one-gate lane change, over the lane's +77.0 ps.
+     - medium
+     - Every logic cell outside the top's channels and port edges now has a group within 25 um (fill-in groups after the grid). The note gives the budget per kind of change with both legs, and the spare lane's sign-off counts the lane endpoints that cannot take a spare in series. The ECO's D pins keep over +600 ps.
+     - ``spares.rpt`` of each level; ``runs/spares.rst``; ECO sign-off ``slack``
+   * - K3
+     - Most of the design's registers sit behind clock gates; moving a spare flop's clock to a gated net changes the tree's sinks, which ``[frozen] clock_tree`` rejects, and the plan gave no recipe for a new register.
+     - medium
+     - The note gives the recipe: the spare flop stays on the free clock and holds through the group's AO32 on the gate's enable, with an inverter for its own value, and joins a chain by metal. Each group gives one register.
+     - ``doc/eco_keep.rst`` (not exercised by this ECO)
+   * - K4
+     - The equivalence checker may refuse registers that nothing reads, such as the spare flops with their outputs open.
+     - medium
+     - Run before the ECO: the spare lane's proof passed with its 32 spare flops and no setting.
+     - ``make spares-make SPARES_TARGETS=lane-equivalence``; CI ``spares-ci``
+   * - K5
+     - One tie cell held all 67 inputs of a group, 54.7 fF against its 46.08 fF limit at SS; the sign-off skips constant pins, and a buffered tie net would mislead the ECO's test of a free spare.
+     - low
+     - Three ties a group, at most 24 inputs each; the ECO takes a spare as free only while its inputs are on its own group's tie nets.
+     - spare stage; ``eco_keep.rpt``
+   * - K6
+     - Two layouts of one RTL name the selects and reset buffers differently, and repair may buffer ``H`` or split ``Hn``; the plan's reset register's "Q" is an inverter on its ``QN``.
+     - low
+     - The stage finds the nets by query, looking through buffers and inverters, and stops on any other structure before it edits; the note now names the inverter.
+     - ``make eco-keep-edit`` on the routed spare top
+   * - K7
+     - ``doc/interface.rst`` said that every packet writes all three fields and that the other bits are ignored, and the plan named no bench case.
+     - low
+     - The interface gives the keep bits from release 1.5; the ECO bench covers each keep bit, all three, kept out-of-range values, several packets before one block, a packet in mid-block, a packet in the first cycle after reset, and reset with keep packets on ``in_data``.
+     - ``eco/keep/30-tests.patch``; sign-off ``bench`` of ``ops_top_eco_keep``
