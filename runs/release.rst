@@ -1,6 +1,66 @@
 Release runs
 ============
 
+Release 1.5 run
+---------------
+
+Release 1.5 puts spare cells into both levels of release 1.4's low-power
+engine (the spare base, ``runs/spares.rst``) and adds keep bits to the
+configuration packet as a metal-only ECO on the spare top
+(``runs/eco_keep.rst``); the plan and its reviews are in
+``doc/eco_keep.rst`` and ``doc/design_review.rst``. It adds three
+configurations: ``signoff/ops_lane_spares.toml``,
+``signoff/ops_top_spares.toml`` and ``signoff/ops_top_eco_keep.toml``.
+
+No clean ``make release`` of the ten configurations has run for this
+release: at about four hours it did not fit the session. What ran, on the
+working build of the commit that adds this section:
+
+* ``make signoff-spares SIGNOFF_FLAGS=--record`` and ``make signoff-eco-keep
+  SIGNOFF_FLAGS=--record``: the whole sign-off of the three new
+  configurations with every own script, which wrote their rows of
+  ``runs/signoff.csv``;
+* ``make release-runs``: ``signoff run --release`` at the three new
+  configurations and the sums of releases 1.2, 1.3 and 1.4 (65 minutes);
+* rebuilds of every earlier level after the shared scripts changed, which
+  matched the sums of releases 1.2, 1.3 and 1.4 (``runs/spares.rst``).
+
+The earlier configurations' sign-off runs were not repeated: their sources
+and layouts are unchanged, which the sums and ``signoff lock`` show.
+
+Verdicts
+~~~~~~~~
+
+::
+
+    SIGNOFF PASS ops_lane_spares: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN ops_top_spares (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF OPEN ops_top_eco_keep (not signed off): 29 passed; open: mutants; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS ops_lane_spares: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL ops_top_spares (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
+    SUMS PASS: the DEF and GDS that runs/release_1_4.sha256 lists equal release 1.4's
+    SIGNOFF FAIL ops_top_eco_keep (not signed off): 30 passed; failed: mutants; not applicable: antenna, rebuilt, faults
+    SUMS PASS: the DEF and GDS that runs/release_1_2.sha256 lists equal release 1.2's
+    SUMS PASS: the DEF and GDS that runs/release_1_3.sha256 lists equal release 1.3's
+
+The first three lines are the whole sign-offs, the rest ``make
+release-runs``. Both tops keep release 1.4's mutant draw and its survivor 2,
+so their ``mutants`` item is open on the ``tool:`` rows of
+``signoff/pending`` and fails at ``--release``, which admits no open item.
+Release 1.5 is therefore not signed off. Every own script passed at each
+level, and each damaged input failed as it must: scan shift (with the spare
+flops named outside the chains), threshold mix, hold buffers, the lane's
+relaxation classes, the clock report, flat timing, the port budgets, the
+floorplan check, pins and pin table, the abstract against release 1.2's,
+views against flat timing, the four-state reset, the SRAM gate checks and
+extra reads on each variant's own copy, the design files, and at the ECO the
+masks check.
+
+Figures of the handed-off ECO top with its spare lanes are in the README's
+targets table; the cost of the spares against release 1.4 in
+``runs/spares.rst``; the ECO's nets, masks and tries in
+``runs/eco_keep.rst``.
+
 Release 1.4 run
 ---------------
 

@@ -338,6 +338,46 @@ route and DRC from detailed route.
      - 0
      - 3,469 cells
      - ``low_power.rst``
+   * - spare lane and top, first layout
+     - before bd2a9be
+     - whole sign-off, clock report FAIL
+     - +102.2 (lane), +190.7 (top)
+     - 0
+     - +7.9 (FF)
+     - n/a
+     - 0
+     - 3,593 (lane)
+     - ``spares.rst``
+   * - spare lane and top, lane root at 40 um
+     - bd2a9be
+     - whole sign-off PASS, top OPEN (mutants)
+     - +101.1 (lane), +220.8 (top)
+     - 0
+     - +9.0 (FF)
+     - n/a
+     - 0
+     - 3,594 (lane), 3,648 (top)
+     - ``spares.rst``
+   * - keep ECO, tries 1 to 8
+     - before bf9eb41
+     - ECO route, held layer or neighbour moved
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - no cell changed
+     - ``eco_keep.rst``
+   * - keep ECO, try 9
+     - bf9eb41
+     - whole sign-off OPEN (mutants), masks PASS
+     - +220.8 (top)
+     - 0
+     - +11.7 (FF)
+     - n/a
+     - 0
+     - 3,648 (top), no cell changed
+     - ``eco_keep.rst``
 
 Power
 -----

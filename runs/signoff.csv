@@ -38,6 +38,19 @@ ops_lane_low_power,setup_slack_ns,0.077041
 ops_lane_low_power,synth_cells,19634
 ops_lane_low_power,timed_endpoints,24635
 ops_lane_low_power,wire_length_um,157059
+ops_lane_spares,bench_lane_cycles,17739
+ops_lane_spares,cell_area_um2,3594.39
+ops_lane_spares,core_area_um2,17478.5
+ops_lane_spares,die_area_um2,17766.6
+ops_lane_spares,excepted_endpoints,0
+ops_lane_spares,exceptions,1
+ops_lane_spares,hold_slack_ns,0.008958
+ops_lane_spares,period_ns,1.25
+ops_lane_spares,power_mw,23.0978
+ops_lane_spares,setup_slack_ns,0.101111
+ops_lane_spares,synth_cells,19634
+ops_lane_spares,timed_endpoints,24635
+ops_lane_spares,wire_length_um,159119
 ops_top,bench_block_cycles,4189
 ops_top,bench_lane_cycles,18148
 ops_top,cell_area_um2,3464.66
@@ -69,6 +82,22 @@ ops_top_900,setup_slack_ns,0.111581
 ops_top_900,synth_cells,14690
 ops_top_900,timed_endpoints,26211
 ops_top_900,wire_length_um,297071
+ops_top_eco_keep,bench_block_cycles,4189
+ops_top_eco_keep,bench_lane_cycles,18148
+ops_top_eco_keep,bench_margin_block_cycles,4350
+ops_top_eco_keep,cell_area_um2,3648.35
+ops_top_eco_keep,core_area_um2,103413
+ops_top_eco_keep,die_area_um2,104808
+ops_top_eco_keep,excepted_endpoints,8
+ops_top_eco_keep,exceptions,5
+ops_top_eco_keep,hold_slack_ns,0.011733
+ops_top_eco_keep,max_delays_ns,0.65
+ops_top_eco_keep,period_ns,1.25
+ops_top_eco_keep,power_mw,116.157
+ops_top_eco_keep,setup_slack_ns,0.220792
+ops_top_eco_keep,synth_cells,14655
+ops_top_eco_keep,timed_endpoints,26223
+ops_top_eco_keep,wire_length_um,302031
 ops_top_eco_margin,bench_block_cycles,4189
 ops_top_eco_margin,bench_lane_cycles,18148
 ops_top_eco_margin,bench_margin_block_cycles,4350
@@ -101,3 +130,19 @@ ops_top_low_power,setup_slack_ns,0.246235
 ops_top_low_power,synth_cells,14687
 ops_top_low_power,timed_endpoints,26223
 ops_top_low_power,wire_length_um,299221
+ops_top_spares,bench_block_cycles,4189
+ops_top_spares,bench_lane_cycles,18148
+ops_top_spares,bench_margin_block_cycles,4350
+ops_top_spares,cell_area_um2,3648.35
+ops_top_spares,core_area_um2,103413
+ops_top_spares,die_area_um2,104808
+ops_top_spares,excepted_endpoints,8
+ops_top_spares,exceptions,5
+ops_top_spares,hold_slack_ns,0.011733
+ops_top_spares,max_delays_ns,0.65
+ops_top_spares,period_ns,1.25
+ops_top_spares,power_mw,116.157
+ops_top_spares,setup_slack_ns,0.220796
+ops_top_spares,synth_cells,14692
+ops_top_spares,timed_endpoints,26223
+ops_top_spares,wire_length_um,301637
