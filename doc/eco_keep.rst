@@ -75,46 +75,42 @@ the ``QN`` of the ingress reset register (1 in reset):
 and every pin of the field's D gates that was on ``H`` goes to ``H_f``, every pin on ``Hn`` to
 ``Hn_f``.
 
-============================ ===== ===== ====== ======= ============================
-Case                         rq    Hn    kn     H_f     D gives
-============================ ===== ===== ====== ======= ============================
-reset, any packet on in_data 1     1     any    0       reset value (load term, data
-                                                        ANDed with reset ``Q`` = 0)
-packet taken, keep bit 0     0     1     1      0       clamped field (as today)
-packet taken, keep bit 1     0     1     0      1       own value (hold)
-no packet                    0     0     any    1       own value (hold)
-============================ ===== ===== ====== ======= ============================
+====.. list-table::
+   :header-rows: 1
 
-That is one AOI21 and one inverter a field, six spare cells in all, and no new register. The
-stage checks the structure it expects (twelve D gates, each with exactly its ``H`` and ``Hn``
-pins, none shared with another field) and stops if the netlist differs. The edited netlist is
-proved equal to the patched RTL before it is routed.
-
-Spare cells
------------
-
-Mix
-~~~
-
-A group holds the cells that a metal change here most often needs, weighted by what the design's
-netlists use (release 1.4's lane: 5,380 INV, 3,958 AO32, 2,735 BUF, 913 AO21, 584 OAI22, 494
-AND2, 429 OR2, 198 NOR2, 179 NAND2 among 23,000 cells; the top: 7,501 BUF, 2,679 INV, 2,344
-OAI22, 1,829 AO32). The counts are in ``flow/spares/settings.tcl``:
-
-======================== ===== ===================================================================
-Cell                     Count Kind of change
-======================== ===== ===================================================================
-INVx1                    4     polarity, and a second select from one gate
-BUFx2, BUFx4f            2, 1  hold and slew on a changed path, two strengths
-NAND2x1, NOR2x1          2, 2  a new term or gate
-AND2x2, OR2x2            2, 2  a new term without an inverter
-AOI21x1, OAI21x1         3, 3  a gated select with its reset, as this ECO takes
-AO21x1, OA21x2           1, 1  the same in true polarity
-AOI22x1, OAI22x1, AO32x1 1 each a bit's hold-or-load gate, as synthesis builds them
-XOR2x1, XNOR2x1          1 each a compare or parity bit
-SDFHx1                   1     a new register (see below)
-TIELOx1                  3     every spare input, 24 at most a tie
-======================== ===== ===================================================================
+   * - Cell
+     - Count
+     - Kind of change
+   * - INVx1
+     - 4
+     - polarity, and a second select from one gate
+   * - BUFx2, BUFx4f
+     - 2, 1
+     - hold and slew on a changed path, two strengths
+   * - NAND2x1, NOR2x1
+     - 2, 2
+     - a new term or gate
+   * - AND2x2, OR2x2
+     - 2, 2
+     - a new term without an inverter
+   * - AOI21x1, OAI21x1
+     - 3, 3
+     - a gated select with its reset, as this ECO takes
+   * - AO21x1, OA21x2
+     - 1, 1
+     - the same in true polarity
+   * - AOI22x1, OAI22x1, AO32x1
+     - 1 each
+     - a bit's hold-or-load gate, as synthesis builds them
+   * - XOR2x1, XNOR2x1
+     - 1 each
+     - a compare or parity bit
+   * - SDFHx1
+     - 1
+     - a new register (see below)
+   * - TIELOx1
+     - 3
+     - every spare input, 24 at most a tie
 
 Spare flops
 ~~~~~~~~~~~

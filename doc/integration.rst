@@ -74,6 +74,40 @@ integration:
   34.9 mW on the sustained workload). The sign-off's IR drop of each level
   is in ``runs/release.rst``, inside the 1% and 2% shares.
 
+Release 1.5: spare cells and keep bits
+--------------------------------------
+
+Release 1.5 is release 1.4's low-power engine with spare cells at both
+levels (the spare base), and with keep bits in the configuration packet,
+added to the spare top as a metal-only ECO (``doc/eco_keep.rst``,
+``runs/spares.rst``, ``runs/eco_keep.rst``). The ECO top, with the spare
+lanes, is what release 1.5 hands off. For chip integration:
+
+* What differs: bits ``[3]``, ``[14]`` and ``[19]`` of a configuration
+  packet now keep the chain depth, the sufficient length and the store
+  margin as they stand (``doc/interface.rst``). A controller that sends 0
+  there sees release 1.4's behaviour.
+* Each lane carries 32 groups of 29 spare cells and the spine 57 (inverters,
+  buffers of two strengths, NAND2, NOR2, AND2, OR2, AOI21, OAI21, AO21,
+  OA21, AOI22, OAI22, AO32, XOR2, XNOR2 and one scan flop), with their inputs
+  on tie cells. Every logic cell of a lane, and of the spine outside its
+  channels and port edges, has a group within 25 um. A later change of the
+  engine can be made in metal on them; the spare flops are clocked and stand
+  outside the scan chains.
+* The keep-bit ECO changed the masks of M2 to M5 and V1 to V4 against the
+  spare base; every cell, M6 to M9, V5 to V8 and the clock tree are the
+  base's. It used six of the spine's 1,653 spare cells.
+* What does not differ: the outline, the pins, their order, the supply pins
+  and the obstructions are release 1.2's, and the ECO top's ``ops_top.lef``
+  equals release 1.2's apart from its header (``make eco-keep-lef-compare``).
+  The scan chains keep their ports, order, lengths (1,441 to 1,443 flops)
+  and polarities. Timing and power move within the figures of
+  ``runs/spares.rst``: an engine draws 116.2 mW and a lane 23.10 mW on the
+  sustained workload (115.6 mW and 23.02 mW in release 1.4). The views, GDS,
+  netlist and parasitics of both levels are release 1.5's own, built under
+  ``build/eco_keep/views`` by ``make signoff-eco-keep``, and must not be
+  mixed with release 1.4's.
+
 Release 1.4: the low-power revision
 -----------------------------------
 
@@ -110,7 +144,7 @@ integration:
   but their own GDS and views.
 
 The rest of these notes describe release 1.2's layout unless a row names
-the grade or the low-power revision.
+the grade, the low-power revision or release 1.5.
 
 Outline and origin
 ------------------
