@@ -77,15 +77,16 @@ Equivalence
 -----------
 
 The edited netlist, without scan outputs and with ``scan_en`` at 0, was
-proved equal to the patched RTL from the top's reset with the lanes and SRAMs
-as boxes at their pins (``make eco-keep-equivalence``): ``EQUIVALENT (exit
-0)``. The first job gave the library of the lane view by a relative path,
-which the checker could not read in its folder (exit 4). The second, with the
-spare top's synthesis stages as its only hints, ended ``INCONCLUSIVE (exit
-2)`` after 1,230 s: "no relation between the registers was found; the reset
-leaves registers unset, so it may hold with unset_registers:
-chosen_after_reset". With the patched RTL's synthesis stages as hints too and
-that setting, the proof took under a minute.
+proved equal to the patched RTL from the top's reset, with the lanes and
+SRAMs compared at their pins (``make eco-keep-equivalence``); the proof took
+under a minute. Two tries came first. One gave the checker the lane view's
+library by a relative path, which it cannot read from its own folder. The
+other, with the spare top's synthesis stages as its only hints, ended
+undecided after 1,230 s, having found no relation between the registers and
+naming the registers that no reset sets. The proof that passed takes the
+patched RTL's synthesis stages as hints as well, and lets such registers
+take any value after the reset; ``tools/README.rst`` gives the checker's own
+terms.
 
 Route
 -----
