@@ -149,6 +149,18 @@ copy: all pass, and every damaged input fails as it must.
    BUDGET PASS 179 ports of 4 lanes in 4 tables
    LEF PASS: the spare top's abstract equals release 1.2's
 
+The floorplan check gained an item for spares at each level, run by hand on
+the same layouts after the record runs (``make top-floorplan-final`` in the
+variant's make):
+
+.. code-block:: text
+
+   PASS  lane_spares: 32 spare groups, 1024 cells, 32 flops, 0 in use; 0 in a keep-out, 0 flops on a scan chain, 0 driving a clock pin; ...
+   PASS  top_spares: 57 spare groups, 1824 cells, 57 flops, 0 in use; 0 in a keep-out, 0 flops on a scan chain, 0 driving a clock pin; ...
+
+On the ECO top the same item counts 6 spares in use. Its damaged copy, with
+one spare moved into a lane, fails on ``top_spares``.
+
 The equivalence checker proved the spare lane's stitched netlist, with its
 32 spare flops and 896 spare gates, equal to its RTL with no setting for
 them (``make spares-make SPARES_TARGETS=lane-equivalence``).

@@ -607,6 +607,18 @@ def check_lane_layout(report, settings, library, lane, design, sram_row, final):
     route_top = layers[settings["lane_routing_layer"]]["order"]
     high = sorted(name for name in design["routed_layers"] if layers[name]["order"] > route_top)
     report.item("lane_routing", not high, f"lane signal routing above {settings['lane_routing_layer']}: {high or 'none'}")
+
+    # spare cells: clear of the SRAMs' tap halos (1.08 um) and of the six port rows over the pins,
+    # which start 0.54 um inside the die
+    halo = round(1.08 * units)
+    keepouts = []
+    for component in design["components"].values():
+        macro = library["macros"].get(component["master"])
+        if macro and macro["class"].startswith("BLOCK") and component["place"]:
+            box = placed_box(component, macro, units)
+            keepouts.append(((box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo), "an SRAM's halo"))
+    keepouts.append(((die[0], die[1], die[2], die[1] + round((0.54 + 6 * 0.27) * units)), "the port rows"))
+    check_spares(report, design, library, units, "lane", keepouts)
     if not final:
         return
 
@@ -792,6 +804,13 @@ def check_top(report, settings, library, lane, top):
                 f"{len(macros)} macros, cells inside a {halo / units} um halo: {len(intruders)}"
                 + (f", such as {intruders[:3]}" if intruders else ""))
 
+    # spare cells: clear of the channels and of every macro's halo
+    keepouts = [((m[0] - halo, m[1] - halo, m[2] + halo, m[3] + halo), "a macro's halo") for m in macros]
+    if len(boxes) == 4:
+        keepouts.append(((by_quadrant["NW"][2], by_quadrant["NW"][1], by_quadrant["NE"][0], die[3]), "the north channel"))
+        keepouts.append(((by_quadrant["SW"][2], die[1], by_quadrant["SE"][0], by_quadrant["SW"][3]), "the south channel"))
+    check_spares(report, top, library, units, "top", keepouts)
+
     # pin sides
     sides = {"west": settings["west_ports"], "east": settings["east_ports"], "south": settings["south_ports"]}
     misplaced = []
@@ -870,6 +889,54 @@ def check_top(report, settings, library, lane, top):
                 + (f"; {details[:3]}" if details else ""))
 
 
+def check_spares(report, design, library, units, level, keepouts):
+    """Spare groups: where they stand and what they connect to. keepouts are boxes in database
+    units, each with its name, in which no spare may stand. A spare flop's SI and every input of an
+    unused spare gate must be on a tie net of its group, and no spare drives a clock pin."""
+    spares = {name: c for name, c in design["components"].items() if re.match(r"spare_g\d+_", name)}
+    if not spares:
+        report.item(f"{level}_spares", True, "no spare cells in this layout")
+        return
+    net_of = {}
+    for net, connections in design["nets"].items():
+        for connection in connections:
+            net_of[connection] = net
+    groups = {re.match(r"(spare_g\d+)_", name).group(1) for name in spares}
+    inside, in_chain, clocking, used = [], [], [], []
+    for name, component in spares.items():
+        macro = library["macros"].get(component["master"])
+        if macro is None:
+            raise CheckError(f"cell {component['master']} is in no LEF")
+        if component["place"] is None:
+            inside.append(f"{name} unplaced")
+            continue
+        box = placed_box(component, macro, units)
+        for keepout, label in keepouts:
+            if box[0] < keepout[2] and box[2] > keepout[0] and box[1] < keepout[3] and box[3] > keepout[1]:
+                inside.append(f"{name} in {label}")
+                break
+        group = re.match(r"(spare_g\d+)_", name).group(1)
+        tie = f"{group}_lo_"
+        if "tielo" in name:
+            continue
+        if "SI" in macro["pins"]:
+            if not net_of.get((name, "SI"), "").startswith(tie):
+                in_chain.append(name)
+            continue
+        inputs = [pin for pin in macro["pins"] if pin in ("A", "B", "C", "D", "A1", "A2", "A3", "B1", "B2", "B3")]
+        if any(not net_of.get((name, pin), "").startswith(tie) for pin in inputs):
+            used.append(name)
+        output = net_of.get((name, "Y"))
+        if output and any(pin in ("CLK", "GCLK") for _, pin in design["nets"].get(output, [])):
+            clocking.append(name)
+    flops = sum(1 for c in spares.values() if "SI" in library["macros"][c["master"]]["pins"])
+    report.item(f"{level}_spares", not inside and not in_chain and not clocking,
+                f"{len(groups)} spare groups, {len(spares)} cells, {flops} flops, {len(used)} in use; "
+                f"{len(inside)} in a keep-out, {len(in_chain)} flops on a scan chain, {len(clocking)} driving a clock pin"
+                + (f", such as {(inside + in_chain + clocking)[:3]}" if inside or in_chain or clocking else "")
+                + "; spare flops stand outside the chains with SI and D tied, spare gates outside the clock tree")
+
+
 # DAMAGE
 
 def damage(source, target):
@@ -933,6 +1000,11 @@ def damage_one(kind, source, target):
         text = edit(text, r"(- in_valid \+ NET in_valid .*?\+ (?:FIXED|PLACED) \( )(\d+) (\d+) \)",
                     lambda m: f"{m.group(1)}{int(right) - int(m.group(2))} {m.group(3)} )", "no in_valid pin")
         item = "pin_sides"
+    elif kind == "top-spare":
+        lane = re.search(r"- u_lane0 ops_lane \+ \w+ \( (\d+) (\d+) \)", text)
+        text = edit(text, r"(- spare_g\d+_invx1_1 INVx1_ASAP7_75t_R \+ \w+ \( )\d+ \d+",
+                    lambda m: f"{m.group(1)}{int(lane.group(1)) + 500} {int(lane.group(2)) + 5400}", "no spare inverter")
+        item = "top_spares"
     elif kind == "top-macro":
         text = edit(text, r"(- u_egress_ram1\.u_macro fakeram7_256x256 \+ \w+ \( \d+ \d+ \) )N", r"\1FN", "no upright u_egress_ram1")
         item = "sram_orientation"
@@ -943,7 +1015,8 @@ def damage_one(kind, source, target):
     return {item}
 
 
-DAMAGES = ("top", "lane-m6", "lane-pin", "lane-clk", "lane-utilization", "lane-macro", "top-channel", "top-pin", "top-macro")
+DAMAGES = ("top", "lane-m6", "lane-pin", "lane-clk", "lane-utilization", "lane-macro", "top-channel", "top-pin", "top-macro",
+           "top-spare")
 
 
 def main():

@@ -179,7 +179,8 @@ FLOORPLAN_LANE_DEF ?= $(LANE)/final/ops_lane.def
 top-floorplan-final:
 	@$(TOP_CHECK) --final --top-def $(FLOORPLAN_TOP_DEF) --lane-def $(FLOORPLAN_LANE_DEF)
 
-# Each damaged copy carries one fault and must fail on the item that it names.
+# Each damaged copy carries one fault and must fail on the item that it names. A variant with
+# spare cells also moves one spare into a lane.
 # $(1) level, $(2) its DEF, $(3) fault, $(4) item
 floorplan_bad = $(call expect_failure,$(TOP_CHECK) --final --$(1)-def $(2) --damage $(3) \
   --damage-copy $(FLOORPLAN)/$(3).def,FAIL  $(4):,$(FLOORPLAN)/$(3).log)
@@ -194,6 +195,10 @@ top-floorplan-final-bad:
 	@$(call floorplan_bad,top,$(FLOORPLAN_TOP_DEF),top-channel,channel_width)
 	@$(call floorplan_bad,top,$(FLOORPLAN_TOP_DEF),top-pin,pin_sides)
 	@$(call floorplan_bad,top,$(FLOORPLAN_TOP_DEF),top-macro,sram_orientation)
+ifdef FLOW_SPARES
+	@$(call floorplan_bad,top,$(FLOORPLAN_TOP_DEF),top-spare,top_spares)
+	@rm -f $(FLOORPLAN)/top-spare.def
+endif
 	@rm -f $(foreach fault,lane-m6 lane-pin lane-clk lane-utilization lane-macro top-channel top-pin top-macro,$(FLOORPLAN)/$(fault).def)
 
 # TOP SIGN-OFF
