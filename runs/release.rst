@@ -56,6 +56,12 @@ views against flat timing, the four-state reset, the SRAM gate checks and
 extra reads on each variant's own copy, the design files, and at the ECO the
 masks check.
 
+CI: one uninterrupted ``.ci/run`` on 66490a5, in a fresh clone with an empty
+HOME, passed 20 of 20 steps in 959 s (16.0 minutes), with the spare base's
+lane through placement, its equivalence proof and the early sign-off of both
+spare levels, the keep patches on the clean checkout, and the lock, design
+and bench checks of the three new configurations.
+
 Figures of the handed-off ECO top with its spare lanes are in the README's
 targets table; the cost of the spares against release 1.4 in
 ``runs/spares.rst``; the ECO's nets, masks and tries in
