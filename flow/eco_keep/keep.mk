@@ -22,6 +22,9 @@ endif
 
 eco-keep-source: $(ECO_KEEP_SRC)/.applied
 
+# Files of the copy exist once it is made, which make must be told, since it reads a folder once.
+$(ECO_KEEP_SRC)/rtl/%.sv: $(ECO_KEEP_SRC)/.applied ;
+
 # The model's self-tests in the patched copy.
 eco-keep-model-test: $(ECO_KEEP_SRC)/.applied
 	cd $(ECO_KEEP_SRC) && python3 model/test_model.py
