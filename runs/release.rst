@@ -28,6 +28,13 @@ working build of the commit that adds this section:
 The earlier configurations' sign-off runs were not repeated: their sources
 and layouts are unchanged, which the sums and ``signoff lock`` show.
 
+A clean checkout of 65c47b9 built the spare lane, the spare top and the ECO
+top to GDS (``make spares eco-keep-gds``), and their DEF and GDS equal the
+working build's, whose sign-off is recorded here. Their sums are in
+``runs/release_1_5.sha256`` (``make release-1-5-sums``). The first such build
+stopped at the ECO's equivalence reference, since make had not been told that
+the ECO's RTL files come with its patched copy; 65c47b9 says so.
+
 Verdicts
 ~~~~~~~~
 
