@@ -1,8 +1,8 @@
 diff --git a/model/test_model.py b/model/test_model.py
-index d423cd9..862d714 100644
+index d423cd9..6bf1ca7 100644
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -910,22 +910,44 @@ def test_generated_cases_are_current():
+@@ -910,22 +910,49 @@ def test_generated_cases_are_current():
  
  def test_first_after_reset_blocks():
      beats = generate.build_cases()["first_after_reset"]
@@ -41,11 +41,16 @@ index d423cd9..862d714 100644
              assert model.block_output(block, *config) != model.block_output(block)
  
 +    # The keep bits' blocks: D, M and S kept alone, all three kept, four packets before one block, D 7
-+    # and S 63 kept, and packets at beats 60 and 100 of blocks 12 and 13.
++    # and S 63 kept, packets at beats 60 and 100 of blocks 12 and 13, and M = 5 written, then kept.
 +    assert configs[7:] == [(2, 20, 1), (3, 9, 1), (1, 9, 0), (1, 9, 0), (1, 16, 4), (1, 16, 2), (1, 16, 2),
-+                           (3, 16, 0), (3, 16, 0)]
++                           (3, 16, 0), (3, 16, 0), (3, 16, 5), (3, 16, 5)]
 +    packets = [in_data for in_type, in_data in beats if in_type]
-+    assert sum(1 for in_data in packets if in_data & model.KEEP_ALL) == 10
++    assert sum(1 for in_data in packets if in_data & model.KEEP_ALL) == 11
++
++    # The block after M is kept at 5 is stored, and would be compressed if M were 0.
++    block, config = model.split_blocks(beats, with_margin=True)[-1]
++    assert config == (3, 16, 5)
++    assert model.compress_block(block, *config).stored and not model.compress_block(block, 3, 16, 0).stored
 +    assert beats[-1][0] == 1 and beats[-1][1] & model.KEEP_ALL == 0
 +
  
@@ -98,10 +103,10 @@ index 57a6c52..5e44461 100644
          start_epoch("first_after_reset");
        end
 diff --git a/tests/cases/README.rst b/tests/cases/README.rst
-index be2d39f..5522880 100644
+index be2d39f..b3eef02 100644
 --- a/tests/cases/README.rst
 +++ b/tests/cases/README.rst
-@@ -39,6 +39,41 @@ Case                Margin content
+@@ -39,6 +39,46 @@ Case                Margin content
  At ``M`` = 7 every block is stored, because no block compresses below 519
  bytes.
  
@@ -113,7 +118,11 @@ index be2d39f..5522880 100644
 +packet since the previous block started were read the other way, or if a
 +packet inside the block applied to it at once. The block compresses under
 +its own configuration, so that ``D`` and ``S`` show in its sequences, and
-+every such fault that raises ``M`` stores it. In ``first_after_reset``, each
++every such fault that raises ``M`` stores it. The last two blocks of
++``config_packets`` are the other way round: ``M`` = 5 is written and then
++kept by a packet whose ``M`` field is 0, and each block is stored at
++``M`` = 5 and compressed at ``M`` = 0, which a kept ``M`` that lost its
++value gives. In ``first_after_reset``, each
 +field of the configuration before the reset, and of the first packet, alone
 +changes one of the blocks that run at the reset values.
 +
@@ -125,7 +134,8 @@ index be2d39f..5522880 100644
 +                        one block that each keep other fields, ``D`` = 7 and
 +                        ``S`` = 63 kept with ``M`` written, a packet that keeps
 +                        ``S`` at beat 60 of block 12, and one that keeps every
-+                        field (0 and 5 in ``D`` and ``S``) at beat 100 of block 13
++                        field (0 and 5 in ``D`` and ``S``) at beat 100 of block 13;
++                        then ``M`` = 5 written, and kept over an ``M`` field of 0
 +``reset_pre``           sets ``D`` = 2, ``S`` = 12 and ``M`` = 7, so that a field
 +                        that misses a reset changes the next case's output
 +``first_after_reset``   follows a reset during which a packet that keeps every
@@ -144,7 +154,7 @@ index be2d39f..5522880 100644
  (``tests/lane_bench/lane_tb.sv``). They hold one 64-bit word per line: for
  each block a header, the 512 fill beats and the payload padded to whole
 diff --git a/tests/cases/generate.py b/tests/cases/generate.py
-index f6a3da4..a72105c 100644
+index f6a3da4..04a5ec4 100644
 --- a/tests/cases/generate.py
 +++ b/tests/cases/generate.py
 @@ -50,6 +50,15 @@ def text_block(rng, size=BLOCK_SIZE):
@@ -208,7 +218,7 @@ index f6a3da4..a72105c 100644
          text_block(rng), near_miss_block(rng, 32), text_block(rng)])
  
      rng = random.Random(606)
-@@ -458,12 +482,160 @@ def config_packet_stream(rng):
+@@ -458,12 +482,170 @@ def config_packet_stream(rng):
      beats.extend(block[:1] + [junk_packet(4, 32, 6)] + block[1:])
      beats.extend(model.data_beats(sized_block(rng, 1024)))
  
@@ -259,6 +269,9 @@ index f6a3da4..a72105c 100644
 +    depth, sufficient, margin = config
 +    high = model.store_threshold(margin)
 +    low = max([model.store_threshold(fault[2]) for fault in faults if fault[2] > margin], default=0)
++    if faults and all(fault[:2] == config[:2] and fault[2] < margin for fault in faults):
++        # Every fault only lowers M: config stores the block and every fault compresses it.
++        low, high = high, min(model.store_threshold(fault[2]) for fault in faults)
 +    target = (low + high) // 2
 +    for _ in range(20):
 +        prefix = source(rng)
@@ -288,7 +301,8 @@ index f6a3da4..a72105c 100644
 +    """Packets with keep bits, each block chosen so that a keep bit read the other way changes its output.
 +
 +    Every fault that changes M raises it, because a block that its own
-+    configuration stores would hide D and S.
++    configuration stores would hide D and S, but for the last two blocks,
++    where D and S stay as they stand and every fault lowers M.
 +    """
 +    def keep_packet(depth, sufficient, margin, keep):
 +        return packet(depth, sufficient, rng.getrandbits(256), margin, keep)
@@ -327,6 +341,12 @@ index f6a3da4..a72105c 100644
 +    add_block([], phrase_block, keep_packet(3, 8, 0, model.KEEP_SUFFICIENT), 60)
 +    add_block([], phrase_block, keep_packet(0, 5, 7, model.KEEP_ALL), 100)
 +    add_block([], phrase_block)
++
++    # M written to 5, then kept at 5 by a packet whose M field is 0 and whose D and S are those that
++    # stand. Both blocks are stored at M = 5 and compressed at M = 0, which a kept M that lost its
++    # value would give as well as a keep bit read the other way.
++    add_block([keep_packet(3, 16, 5, 0)], phrase_block)
++    add_block([keep_packet(3, 16, 0, model.KEEP_MARGIN)], phrase_block)
 +    return beats
 +
 +
