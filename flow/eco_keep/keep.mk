@@ -6,7 +6,7 @@ ECO_KEEP := $(BUILD)/eco_keep
 ECO_KEEP_SRC := $(ECO_KEEP)/src
 
 ifndef FLOW_GRADE
-.PHONY: eco-keep-source eco-keep-model-test
+.PHONY: eco-keep-source eco-keep-model-test eco-keep-faults eco-keep-faults-bad
 
 # PATCHED COPY
 # The store margin's patches, the clock gates' and then the keep bits', in name order, on a copy
@@ -28,6 +28,33 @@ $(ECO_KEEP_SRC)/rtl/%.sv: $(ECO_KEEP_SRC)/.applied ;
 # The model's self-tests in the patched copy.
 eco-keep-model-test: $(ECO_KEEP_SRC)/.applied
 	cd $(ECO_KEEP_SRC) && python3 model/test_model.py
+
+# PLANTED FAULTS
+# No mutant of the sign-off's draw lies in the keep logic, so faults planted in a copy of the
+# patched ingress (tests/keep_faults/faults.tsv) show what the bench's keep runs catch: the
+# configuration packets' run and both reset runs. The unchanged copy must pass all three and each
+# fault must fail one. The damaged list plants a fault that only rewords a comment, which must
+# survive and so fail the check.
+ECO_KEEP_FAULTS := $(ECO_KEEP)/checks/faults
+ECO_KEEP_FAULT_RUNS := --run '+test=check +case=config_packets' --run '+test=reset +case=reset_pre' \
+  --run '+test=idle_reset +case=reset_pre'
+eco_keep_faults = python3 scripts/keep_faults.py --source $(ECO_KEEP_SRC)/rtl/top/top_ingress.sv \
+  --filelist $(ECO_KEEP_FAULTS)/top.f --design designs/ops_top_eco_keep.json $(ECO_KEEP_FAULT_RUNS) \
+  --simulate '$(call simulate,{filelist},ops_tb,1)' --jobs $(THREADS) --faults $(1) --out $(2)
+
+$(ECO_KEEP_FAULTS)/top.f: $(ECO_KEEP_SRC)/.applied designs/ops_top_eco_keep.json
+	@mkdir -p $(@D)
+	@{ ls tests/models/*.sv; python3 -c 'import json; d = json.load(open("designs/ops_top_eco_keep.json")); \
+	  print("\n".join(d["files"] + d["bench"]["files"]))'; } > $@
+
+eco-keep-faults: $(ECO_KEEP_FAULTS)/top.f scripts/keep_faults.py tests/keep_faults/faults.tsv
+	@$(call eco_keep_faults,tests/keep_faults/faults.tsv,$(ECO_KEEP_FAULTS)/planted) > $(ECO_KEEP_FAULTS)/faults.rpt; status=$$?; cat $(ECO_KEEP_FAULTS)/faults.rpt; \
+	  exit $$status
+
+eco-keep-faults-bad: $(ECO_KEEP_FAULTS)/top.f scripts/keep_faults.py
+	@printf 'comment_only\t%s\t%s\n' '// A field whose keep bit is set is not read, and its setting stands.' \
+	  '// A field whose keep bit is set keeps its setting.' > $(ECO_KEEP_FAULTS)/harmless.tsv
+	@$(call expect_failure,$(call eco_keep_faults,$(ECO_KEEP_FAULTS)/harmless.tsv,$(ECO_KEEP_FAULTS)/harmless),survived every run,$(ECO_KEEP_FAULTS)/harmless.log)
 endif
 
 # ECO STAGE
@@ -177,6 +204,7 @@ signoff-eco-keep: eco-keep-gds
 	@status=0; \
 	signoff run signoff/ops_top_eco_keep.toml -j 8 $(SIGNOFF_FLAGS) --out $(ECO_KEEP)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory eco-keep-masks eco-keep-masks-bad || status=1; \
+	$(MAKE) --no-print-directory eco-keep-faults eco-keep-faults-bad || status=1; \
 	$(ECO_KEEP_MAKE) top-clock-report top-flat-timing || status=1; \
 	$(SPARES_MAKE) check-scan-top CHECK_TOP_NETLIST=$(ECO_KEEP_FINAL)/ops_top.v SCAN=$(ECO_KEEP)/checks/scan_shift || status=1; \
 	$(SPARES_MAKE) check-xprop XPROP_DESIGN=designs/ops_top_eco_keep.json XPROP=$(ECO_KEEP)/checks/xprop || status=1; \
