@@ -353,7 +353,8 @@ hold of a spare's new path at FF, the router touching a held layer, the
 frozen check's view of a tie cell that loses a load, and the equivalence and
 scan checks with spares in the netlist. The gate-level claims were checked on
 all twelve D cones of release 1.4's top netlist, over every input combination
-(1,024, 65,536 and 1,024 cases), with no mismatch. That gave K1 to K7.
+(1,024, 65,536 and 1,024 cases), with no mismatch. That gave K1 to K7. A check that plants faults in the keep logic
+(``make eco-keep-faults``), run after the ECO layout, gave K8.
 
 .. list-table::
    :header-rows: 1
@@ -399,3 +400,8 @@ all twelve D cones of release 1.4's top netlist, over every input combination
      - low
      - The interface gives the keep bits from release 1.5; the ECO bench covers each keep bit, all three, kept out-of-range values, several packets before one block, a packet in mid-block, a packet in the first cycle after reset, and reset with keep packets on ``in_data``.
      - ``eco/keep/30-tests.patch``; sign-off ``bench`` of ``ops_top_eco_keep``
+   * - K8
+     - A kept ``M`` that loses its value, as when a netlist gates only the load term (S2), survived every bench run: each keep block compressed under its own ``M``, where ``M`` = 0 and ``M`` = 1 give the same output, and the reset runs start from ``M`` = 0.
+     - medium
+     - Two blocks at the end of ``config_packets``: ``M`` = 5 written, then kept by a packet whose ``M`` field is 0, each stored at ``M`` = 5 and compressed at ``M`` = 0.
+     - ``make eco-keep-faults`` (``kept_margin_loads_0``); sign-off ``bench`` of ``ops_top_eco_keep``

@@ -18,7 +18,7 @@ runs the bench already has, since the sign-off takes at most 12 runs:
 ``config_packets`` (each keep bit alone, all three with 7 and 63 in the kept
 fields, four packets before one block with different keep bits, kept
 out-of-range values, a keep packet at beat 60 of a block and another at beat
-100), both reset runs (reset values changed to D = 2, S = 12, M = 7 before
+100, and ``M`` = 5 kept over an ``M`` field of 0), both reset runs (reset values changed to D = 2, S = 12, M = 7 before
 the reset, keep packets on ``in_data`` in the first five and last two reset
 cycles, a keep-everything packet first after reset, and a packet that keeps
 D and M and writes S after the third reset). The generator writes a case
@@ -35,12 +35,46 @@ hash never queues more than six; 31 needs the emitter held back on sequence
 credits, which the merger returns at once. So no test was added for them.
 Survivor 2 is release 1.4's ``tool:`` row (``signoff/pending``).
 
-Faults planted by hand in a copy of the ingress (not the project's RTL) were
-caught: keep bits of D and S swapped, each keep bit ignored, a kept field
-reset or clamped, one keep bit keeping all three fields, the three keeping
-only together, and the reset gated by the keep bits. A reset that loses to a
-keep packet for one cycle cannot show at the ports, because ``take_q`` is
-reset and a reset lasts 16 cycles.
+Planted faults
+--------------
+
+``make eco-keep-faults`` plants each fault of ``tests/keep_faults/faults.tsv``
+in a copy of the patched ingress (not the project's RTL) and runs the
+bench's configuration-packet run and both reset runs on it with the
+simulator; the unchanged copy must pass all three and each fault must fail
+one. At d0958e6, all 12 are caught (``build/eco_keep/checks/faults/faults.rpt``):
+
+.. code-block:: text
+
+   copy                             run0         run1         run2         result
+   none                             pass         pass         pass         passes
+   swap_depth_sufficient            caught       caught       pass         caught
+   ignore_depth_keep                caught       caught       caught       caught
+   ignore_sufficient_keep           caught       caught       caught       caught
+   ignore_margin_keep               caught       caught       caught       caught
+   kept_depth_loads_0               caught       caught       caught       caught
+   kept_sufficient_reset            caught       pass         pass         caught
+   kept_margin_loads_0              caught       pass         pass         caught
+   out_of_range_depth_read          caught       pass         pass         caught
+   out_of_range_sufficient_read     caught       pass         pass         caught
+   depth_bit_keeps_all              caught       caught       pass         caught
+   keep_only_together               caught       caught       pass         caught
+   reset_gated_by_keep              pass         caught       caught       caught
+   FAULTS PASS: 12 of 12 planted faults fail a bench run, and the unchanged source passes all 3
+
+run0 is ``config_packets`` (seed 8), run1 the reset test and run2 the idle
+reset test (seeds 6 and 11). On the bench of 4999a9c, ``kept_margin_loads_0``
+(a kept ``M`` that loads 0, the hold term left off as in design review S2)
+survived all three: every keep block compressed under its own ``M``, where
+``M`` = 0 and ``M`` = 1 give the same output, and the reset runs start from
+``M`` = 0. 5690e47 adds two blocks at the end of ``config_packets`` (``M`` = 5
+written, then kept by a packet whose ``M`` field is 0), stored at ``M`` = 5
+and compressed at ``M`` = 0, and the check has caught it since (design
+review K8). The damaged list (``make eco-keep-faults-bad``) plants a fault
+that only rewords a comment; it survives and the check fails, as expected.
+A reset that loses to a keep packet for one cycle cannot show at the ports,
+because ``take_q`` is reset and a reset lasts 16 cycles, so it is not in the
+list.
 
 Trace and edit
 --------------
