@@ -128,7 +128,7 @@ Unit                Function
 
 The forward pass's settle step is the one loop that cannot be pipelined,
 because each literal's price depends on the run length settled at the
-position before. We take pricing out of that loop. A settled node's match
+position before. Pricing is taken out of that loop. A settled node's match
 lengths are priced in the cycles after it settles, which is safe because the
 nearest node a match reaches, ``i + 4``, settles at least three cycles later.
 The loop that is left is a compare of the pending match arrival against the
@@ -139,7 +139,7 @@ match) rather than ``S + 3``.
 
 ``W`` (match lengths priced per cycle) is the sizing parameter, allowed from
 8 to 32. It changes only the cycle count, never the result. With pricing out
-of the loop it moves the cell count little, and we set it to 32, the legal
+of the loop it moves the cell count little, and it is set to 32, the legal
 value nearest the planned lane size (``runs/first_synthesis.rst``). Every
 match is then priced in one cycle.
 
@@ -276,8 +276,8 @@ The plan's counts were estimates made before any RTL existed. The first
 synthesis (``runs/first_synthesis.rst``) gave about 19,500 cells a lane, a
 quarter under the estimate, because the forward pass prices a settled node's
 matches in the cycles after it settles, so the relaxation width sets only the
-width of one price stage. We set ``W`` to 32, the widest legal value, and
-added no logic to reach a size. The corrected figures stand beside the
+width of one price stage. ``W`` is set to 32, the widest legal value, and
+no logic is added to reach a size. The corrected figures stand beside the
 original ones below.
 
 ===============  ==============  ==================  ================

@@ -13,7 +13,7 @@ Outline, die, top pins, function and every other target stay as in release
 Where the power goes
 --------------------
 
-We ran the sign-off's ``power`` check alone on release 1.2's lane and ECO top
+The sign-off's ``power`` check ran alone on release 1.2's lane and ECO top
 (``signoff run ... --only power``, layouts equal to those of fce51bf by their
 SHA-256 sums) and split each run with ``scripts/power_split.py``. The top
 counts each lane at its own run's figure.
@@ -70,7 +70,7 @@ SRAM clock gates
   the ``clock_gate`` wrapper, so a macro sees an edge only in a cycle with an
   access. This saves 11.65 mW a lane and 8.20 mW at the staging SRAMs, so
   54.8 mW an engine, which alone meets both goals: about 23.2 mW a lane and
-  116 mW an engine. This is the change we make.
+  116 mW an engine. This is the change that the revision makes.
 
 Register clock gating in synthesis
   The lane's registers draw 3.62 mW, of which the clock pins are most. The

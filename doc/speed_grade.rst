@@ -11,7 +11,7 @@ the specification must hold at the new period. The ingress input delay (600 ps),
 the egress output delay (550 ps), the uncertainties and the clock tree
 limits stay in picoseconds. Scan shift stays at 100 MHz.
 
-Before the first layout of the grade we timed release 1.2's layouts at
+Before the first layout of the grade, release 1.2's layouts were timed at
 1,111 ps. The figures below come from that run, the release 1.2 layouts of
 fce51bf re-timed at 1,111 ps, with only the functional period changed and
 release 1.2's port budgets kept, unless they are marked as release 1.2's or
@@ -84,14 +84,14 @@ is the lane's own worst path carried in its view.
 
 The router's own timer reads the same extraction more pessimistically than
 the sign-off: -24.0 ps register to register and -29.0 ps on ``seq_data[13]``
-in the lane alone (the flow's own report had +104.2 ps at 1,250 ps). We set
-the flow's targets on the router's figures and judge the result by the
+in the lane alone (the flow's own report had +104.2 ps at 1,250 ps). The
+flow's targets are set on the router's figures and judge the result by the
 sign-off's.
 
 Lane port budgets
 -----------------
 
-We rebudget every lane port from flat timing, one set for all four
+Every lane port is rebudgeted from flat timing, one set for all four
 placements. The figure for each port is the worst over the four lanes and
 both corners. Release 1.2's flat run gives the first figures below. The
 grade's own top is new and its figures move from one layout to the next (up
@@ -142,7 +142,7 @@ fanout 9), an RVT inverter with fanout 6 (61 ps), an RVT OA331 (77 ps) and
 
 The grade is synthesized again at 1,111 ps, and the layout's repair works
 at that period with all three thresholds, so the first remedy is the flow
-itself. Where it leaves these cones short, we repair in this order: upsize
+itself. Where it leaves these cones short, the repair goes in this order: upsize
 and duplicate the high-fanout launch and inverter, swap the remaining RVT
 and LVT cells of these cones to SLVT, and buffer where a net has more than a
 few loads. The flat run costs a
@@ -172,8 +172,8 @@ grouping, sizing or buffering at 900 MHz, as long as its cells stay fast
 after the new synthesis. ``make lane-relax-report`` reads the loop, the
 paths out of the loop registers and the slot update (price registers to
 the 32 slots, +46.0 ps in release 1.2's lane at 1,111 ps) on the finished
-lane, and fails if any of them falls below +100 ps at SS. We would then
-group ``lane_relax``'s loop and slot registers with their compare.
+lane, and fails if any of them falls below +100 ps at SS. The next step would
+then group ``lane_relax``'s loop and slot registers with their compare.
 
 Hold at FF
 ----------

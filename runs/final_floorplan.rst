@@ -27,7 +27,7 @@ Floorplan
 ---------
 
 A finished lane contains the clock tree, the repair buffers, decap and fill
-cells and the taps. We count as logic every instance that has a signal pin,
+cells and the taps. Every instance that has a signal pin counts as logic,
 and the SRAMs. Fill, decap, tap and endcap cells have only supply pins and
 stay out. The placed lane is now counted by the same rule, so that the two
 figures differ only by the clock tree and repair. The old rule counted
@@ -68,7 +68,7 @@ Port budgets
 The lane's sign-off counts every budget from the mean clock arrival at the
 lane's registers, midway between early and late arrival, with SRAMs and clock
 gates left out. The flat script counts from the same mean. To confirm that,
-we ran one flat session (``func``, FF) that took the mean both ways:
+one flat session ran (``func``, FF) that took the mean both ways:
 
 ==========  ==========  ===================  =========================
 Lane        Registers   Flat script          Sign-off's own procedure
@@ -90,12 +90,12 @@ The first run of ``check-port-budgets``, on the layouts of fded4dc, failed
 on 48 figures. The top's ``scan_in`` ports take the shift mode's 4,000 ps
 input delay and reach the lanes through the spine, so the lanes saw up to
 4,307.8 ps against their 4,000 ps. ``scan_en`` had no figure at all,
-because both modes hold it by case analysis at both levels. We changed the
-flat script to read ``scan_en`` with its case analysis taken off, last in the
+because both modes hold it by case analysis at both levels. The
+flat script was changed to read ``scan_en`` with its case analysis taken off, last in the
 session, so that no other figure sees the change. It then arrived at 817 ps
 against its 750 ps in ``func`` at SS.
 
-We rebudgeted the lane from these figures, so that each budget holds the
+The lane was rebudgeted from these figures, so that each budget holds the
 top's own budget and the spine's delay with room for the next layout:
 
 ==========================  ===============  ===============

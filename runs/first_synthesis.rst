@@ -17,7 +17,7 @@ top logic, lanes as boxes   n/a       14,824       4,543           0e53faf
 The lane came out about a quarter under the plan. The forward pass prices a
 settled node's matches in the cycles after it settles, so ``W`` sets only the
 width of a price stage and moves the count little. Trial syntheses of
-``lane_relax`` alone gave 3,946 cells at 16 and 4,382 at 32. We set ``W`` to
+``lane_relax`` alone gave 3,946 cells at 16 and 4,382 at 32. ``W`` was set to
 32, the legal value nearest the planned size. No logic was added to reach a
 size.
 

@@ -7,7 +7,7 @@ The lane is signed off at its own ports. ``designs/ops_lane.json`` names
 A release does not count the extra bench, so the lane bench alone must carry
 the block-time figure ``bench_max_lane_cycles``, the workload whose activity
 gives the lane's power, and the coverage and mutant bars. It had three runs
-(stream, slow, reset). We extended it to ten runs that check the lane against
+(stream, slow, reset). It was extended to ten runs that check the lane against
 the reference model through the interface of ``doc/interface.rst``, made the
 catch of lane mutant 2 independent of the seed, and tried every remaining
 survivor again at the lane's ports.
@@ -134,7 +134,7 @@ output depends on the cycle in which the finder reads, so with the old bench
 only the stream run caught it, and with signoff's mutated model of
 ``base_mutants`` a slow run of the same case caught it on 4 of 8 seeds.
 
-We built ``lane_chain`` from ``near_candidate_block`` with shorter and fewer
+``lane_chain`` was built from ``near_candidate_block`` with shorter and fewer
 units, and kept four shapes that a local copy of ``lane_hash.sv`` with the
 mutant (under ``build/h_lanebench/local/``) failed at every pace. The chain
 run paces fill and credits as the top does with no random wait, so the lane's
@@ -240,15 +240,15 @@ trace, a price pass that ends without ``price_last`` (only at ``W`` below
 waiting for the emitter to take a descriptor, a sequence tail that leaves
 before the next record has been read, and the emitter waiting in ``EXTEND``
 for room in the packer (``lane_emit.sv:294``). That last one was reached in ``own_coverage`` while
-the slow run's credits came 1 to 80 cycles late, and is missed since we put
-them back to 80 to 159 cycles for the window waits of ``lane_windows``.
+the slow run's credits came 1 to 80 cycles late, and is missed since they were put
+back to 80 to 159 cycles for the window waits of ``lane_windows``.
 
 Not run, and open
 -----------------
 
 * The model's tests ran as ``python3 model/test_model.py`` (27 passed),
   because pytest is not installed here. They check the top's case files but
-  not the lane files. We checked those by writing every case again into a
+  not the lane files. Those were checked by writing every case again into a
   scratch folder, where all files, the top's included, came out byte for byte
   equal.
 * The runs above were not release runs. The release run of 8391707

@@ -45,7 +45,7 @@ segment (``top_scan_order.rst``), so the scan figures moved most.
 Budgets now
 -----------
 
-We keep a proposed value only where the second flat run stays at least
+A proposed value is kept only where the second flat run stays at least
 10 ps inside it. A maximum that fails that goes back to 750 ps. A minimum
 cannot go back to 50 ps, since every flat minimum but ``fill_valid`` and
 ``scan_in`` lies below 50 ps, so it takes the second run's own figure with

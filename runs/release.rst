@@ -91,8 +91,8 @@ and build folder (``build/low_power``), on release 1.2's lane outline, die
 and top pins. The plan and its review are in ``doc/power_recovery.rst`` and
 ``doc/design_review.rst``, the runs in ``runs/low_power.rst``.
 
-We cloned commit 364de7a into an empty folder beside the locked limits,
-linked ``build/`` to an empty folder and ran ``make release
+A clone of commit 364de7a in an empty folder beside the locked limits,
+with ``build/`` linked to an empty folder, ran ``make release
 SIGNOFF_FLAGS=--record``. ``make signoff`` built every level of the seven
 configurations from RTL to GDS and ran the sign-off command's whole run with
 ``--record`` at each, with its own scripts. ``signoff run --release`` then
@@ -241,8 +241,8 @@ placed from release 1.2's pin table, and the grade's abstract equals release
 1.2's. Release 1.2's lane, base top and ECO top are still built byte for
 byte, which ``make release`` checks against ``runs/release_1_2.sha256``.
 
-We cloned commit 8268879 into an empty folder beside the locked limits,
-linked ``build/`` to an empty folder and ran ``make release
+A clone of commit 8268879 in an empty folder beside the locked limits,
+with ``build/`` linked to an empty folder, ran ``make release
 SIGNOFF_FLAGS=--record``. ``make signoff`` built release 1.1's lane and
 top, release 1.2's ECO top and both levels of the 900 MHz grade from RTL to
 GDS, and ran the sign-off command's whole run with ``--record`` at all five
@@ -362,8 +362,8 @@ with ``signoff/ops_top_eco_margin.toml``. The design of the change and its
 review are in ``doc/eco_margin.rst`` and ``doc/design_review.rst``, the
 stage's record in ``runs/eco_margin.rst``.
 
-We cloned commit 8ea31dd into an empty folder beside the locked limits,
-linked ``build/`` to an empty folder and ran ``make release
+A clone of commit 8ea31dd in an empty folder beside the locked limits,
+with ``build/`` linked to an empty folder, ran ``make release
 SIGNOFF_FLAGS=--record``. ``make signoff`` built the lane and release 1.1's
 top from RTL to GDS, then the store margin ECO on that routed top, and ran
 the sign-off command's whole run with ``--record`` at the lane, the base top
@@ -486,8 +486,8 @@ Two changes since release 1.0 made release 1.1:
   (``runs/scan_enable.rst``). The new placement moved the west and east data
   pins, so the pin table of ``doc/integration.rst`` differs from release 1.0.
 
-We cloned commit 8391707 into an empty folder beside the locked limits,
-linked ``build/`` to an empty folder and ran ``make release
+A clone of commit 8391707 in an empty folder beside the locked limits,
+with ``build/`` linked to an empty folder, ran ``make release
 SIGNOFF_FLAGS=--record``: ``make signoff`` (both levels from RTL to GDS, the
 sign-off command's whole run at each level with ``--record``, and every own
 script), then ``signoff run --release`` at both levels. The whole run took
@@ -617,8 +617,8 @@ What stays weak
 Release 1.0 run
 ---------------
 
-We cloned commit ae13830 into an empty folder, linked ``build/`` to an empty
-folder and ran ``make release SIGNOFF_FLAGS=--record``. That is ``make
+A clone of commit ae13830 in an empty folder,
+with ``build/`` linked to an empty folder, ran ``make release SIGNOFF_FLAGS=--record``. That is ``make
 signoff`` (both levels from RTL to GDS, the sign-off command's whole run at
 each level with ``--record``, and every own script), followed by ``signoff
 run --release`` at both levels. The clone had no lock folder beside it, so

@@ -18,7 +18,7 @@ them.
 Before
 ------
 
-We first timed the layouts of 60263a3 with the new shift constraints. No
+The layouts of 60263a3 were first timed with the new shift constraints. No
 ``scan_en`` path failed, but the tree was far faster than the shift clock
 needs. The layout had taken the case analysis off so that hold repair sees
 the scan paths, and the functional constraints then timed ``scan_en`` at
@@ -78,7 +78,7 @@ repair builds the spine's tree apart and the lanes' branch stays short.
 The new lane layout also moved two minimums by a few ps past their budgets
 (``fill_credit`` output minimum -22.4 ps at SS, ``scan_in`` input minimum
 47.5 ps at FF), and the spine's path to the lanes stayed longer than the
-functional budget of ``scan_en``. We rebudgeted these from the flat figures,
+functional budget of ``scan_en``. These were rebudgeted from the flat figures,
 with room for the next layout, as the other lane budgets were
 (``runs/final_floorplan.rst``). The shift budget of ``scan_en`` stays at
 4,500 ps.

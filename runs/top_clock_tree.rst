@@ -87,9 +87,9 @@ Final layout of ae13830
 -----------------------
 
 The rebudget, the hold repair for the flat mean and the kept scan port
-buffers rebuilt the top, and the tree with it. We ran the clock report
+buffers rebuilt the top, and the tree with it. The clock report
 (``scripts/clock_report.tcl`` on the inputs that ``make top-clock-report``
-gives it) on the final netlists and parasitics of commit ae13830. Every
+gives it) ran on the final netlists and parasitics of commit ae13830. Every
 figure passes its target. From the report::
 
   PASS  SS tap spread on the bar                     0.9 ps (at most 15)
@@ -156,6 +156,6 @@ from ``u_egress.carry[12]``, at 309.9 ps (SS) and 189.2 ps (FF) midway
 between early and late (``top_views.rst``).
 
 The clock report in the build's flat folder had not been made again since
-956d746 (``make signoff`` makes it, the flat timing targets do not), so we
-ran its script on the final netlists for these figures. The report reads
+956d746 (``make signoff`` makes it, the flat timing targets do not), so its
+script ran on the final netlists for these figures. The report reads
 arrivals only, and the slew at the clock pins was not read.

@@ -13,17 +13,17 @@ Worst slack in ps, timed by the lane's Liberty views. Before the tree the
 clocks are ideal; the tree's line is before repair; the last three lines
 are on extracted parasitics.
 
-=====================  ========  ========  =======  =======  ==========
-Stage                  Setup SS  Setup FF  Hold SS  Hold FF  Hold TNS FF
-=====================  ========  ========  =======  =======  ==========
-detailed placement     +88.0               +7.9
-clock tree             +31.6     +240.2    -9.8     -19.5    -8,875
-repair                 +56.2     +264.0    +32.5    +5.2     0
-global route           +70.5     +278.1    +14.1    -2.1     -2.3
-global route, repaired +32.8     +278.2    +41.8    +6.6     0
-detailed route         +80.1     +296.4    +39.6    +4.5     0
-final                  +79.4     +296.4    +39.6    +4.6     0
-=====================  ========  ========  =======  =======  ==========
+======================  ========  ========  =======  =======  ==========
+Stage                   Setup SS  Setup FF  Hold SS  Hold FF  Hold TNS FF
+======================  ========  ========  =======  =======  ==========
+detailed placement      +88.0               +7.9
+clock tree              +31.6     +240.2    -9.8     -19.5    -8,875
+repair                  +56.2     +264.0    +32.5    +5.2     0
+global route            +70.5     +278.1    +14.1    -2.1     -2.3
+global route, repaired  +32.8     +278.2    +41.8    +6.6     0
+detailed route          +80.1     +296.4    +39.6    +4.5     0
+final                   +79.4     +296.4    +39.6    +4.6     0
+======================  ========  ========  =======  =======  ==========
 
 TNS for setup is 0 at every stage after the tree. Hold buffers are 5.7% of
 the standard-cell area and SLVT cells 1.4%. Stage times at 4 threads: global
