@@ -4,15 +4,17 @@ Keep-bit ECO
 Release 1.5's functional change, the keep bits of the configuration packet
 (``doc/eco_keep.rst``), made in metal alone on the spare top's routed
 database (``make eco-keep``). Figures come from the working build of the
-commit that adds this record, whose ECO top the sign-off judged
-(``runs/release.rst``), unless a line names another run.
+commit that adds this record, whose ECO top the sign-off judged, unless a
+line names another run. The clean release run of d0958e6 rebuilt the ECO top
+byte for byte and its sign-off wrote the same figures (``runs/release.rst``).
 
 Bench and mutants
 -----------------
 
 The ECO's bench is release 1.4's top-level bench with ``eco/keep/30-tests.patch``.
 The sign-off's ``bench`` passed all 12 runs on the patched RTL (``make
-function-eco-keep``); ``FIGURE block_cycles`` 4,189 and ``FIGURE
+function-eco-keep``), and again in the release run of d0958e6 with the two
+blocks that 5690e47 adds; ``FIGURE block_cycles`` 4,189 and ``FIGURE
 margin_block_cycles`` 4,350, as in release 1.4. The keep cases sit inside
 runs the bench already has, since the sign-off takes at most 12 runs:
 ``config_packets`` (each keep bit alone, all three with 7 and 63 in the kept

@@ -12,34 +12,39 @@ configuration packet as a metal-only ECO on the spare top
 configurations: ``signoff/ops_lane_spares.toml``,
 ``signoff/ops_top_spares.toml`` and ``signoff/ops_top_eco_keep.toml``.
 
-No clean ``make release`` of the ten configurations has run for this
-release: at about four hours it did not fit the session. What ran, on the
-working build of the commit that adds this section:
+A clone of commit d0958e6 in an empty folder beside the locked limits, with
+``build/`` linked to an empty folder, ran ``make release
+SIGNOFF_FLAGS=--record``. ``make signoff`` built every level of the ten
+configurations from RTL to GDS, the keep ECO on the rebuilt spare top
+included, and ran the sign-off command's whole run with ``--record`` at
+each, with its own scripts. ``make release-runs`` then ran ``signoff run
+--release`` at the three new configurations and compared the rebuilt
+layouts of releases 1.2, 1.3 and 1.4 with their sum files. The whole run
+took 271.2 minutes (16,272 s) at 4 layout threads and 8 sign-off threads.
+The earlier configurations' ``--release`` runs were not repeated: their
+sources and layouts are unchanged, which the sums and ``signoff lock``
+show, and their ``make signoff`` verdicts equal their releases'.
 
-* ``make signoff-spares SIGNOFF_FLAGS=--record`` and ``make signoff-eco-keep
-  SIGNOFF_FLAGS=--record``: the whole sign-off of the three new
-  configurations with every own script, which wrote their rows of
-  ``runs/signoff.csv``;
-* ``make release-runs``: ``signoff run --release`` at the three new
-  configurations and the sums of releases 1.2, 1.3 and 1.4 (65 minutes);
-* rebuilds of every earlier level after the shared scripts changed, which
-  matched the sums of releases 1.2, 1.3 and 1.4 (``runs/spares.rst``).
-
-The earlier configurations' sign-off runs were not repeated: their sources
-and layouts are unchanged, which the sums and ``signoff lock`` show.
-
-A clean checkout of 65c47b9 built the spare lane, the spare top and the ECO
-top to GDS (``make spares eco-keep-gds``), and their DEF and GDS equal the
-working build's, whose sign-off is recorded here. Their sums are in
-``runs/release_1_5.sha256`` (``make release-1-5-sums``). The first such build
-stopped at the ECO's equivalence reference, since make had not been told that
-the ECO's RTL files come with its patched copy; 65c47b9 says so.
+After the run, ``make release-1-5-sums`` in the same build found the spare
+lane, spare top and ECO top DEF and GDS equal to ``runs/release_1_5.sha256``,
+which was taken from a clean build of 65c47b9, and ``--record`` wrote the
+same figures to ``runs/signoff.csv`` as the working build's sign-off had.
+The commits between 65c47b9 and d0958e6 change no layout input: they add
+two blocks to the ECO's bench cases (5690e47) and the planted-fault check
+of the keep logic (d0958e6), which ``make signoff-eco-keep`` runs.
 
 Verdicts
 ~~~~~~~~
 
 ::
 
+    SIGNOFF PASS ops_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ops_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS ops_top_eco_margin: 30 passed; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF PASS ops_lane_900: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ops_top_900: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS ops_lane_low_power: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN ops_top_low_power (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
     SIGNOFF PASS ops_lane_spares: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF OPEN ops_top_spares (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
     SIGNOFF OPEN ops_top_eco_keep (not signed off): 29 passed; open: mutants; not applicable: antenna, rebuilt, faults, record
@@ -50,10 +55,16 @@ Verdicts
     SUMS PASS: the DEF and GDS that runs/release_1_2.sha256 lists equal release 1.2's
     SUMS PASS: the DEF and GDS that runs/release_1_3.sha256 lists equal release 1.3's
 
-The first three lines are the whole sign-offs, the rest ``make
-release-runs``. Both tops keep release 1.4's mutant draw and its survivor 2,
-so their ``mutants`` item is open on the ``tool:`` rows of
-``signoff/pending`` and fails at ``--release``, which admits no open item.
+The first ten lines are ``make signoff``, the rest ``make release-runs``,
+which exits 2 on the two failed release runs. ``lock`` passed in all
+thirteen. The three tops that keep release 1.4's mutant draw keep its
+survivor 2: 25 of 30 caught at each (18 of 20 control mutants at the ECO
+top, whose bench passed all 15 items), so their ``mutants`` item is open on
+the ``tool:`` rows of ``signoff/pending`` and fails at ``--release``, which
+admits no open item. A separate ``--only mutants`` run of the revision top
+with the sign-off's version 1.6d on the working build of 4999a9c, the same
+day, also caught 25 of 30 with survivor 2 counted.
+
 Release 1.5 is therefore not signed off. Every own script passed at each
 level, and each damaged input failed as it must: scan shift (with the spare
 flops named outside the chains), threshold mix, hold buffers, the lane's
@@ -61,7 +72,11 @@ relaxation classes, the clock report, flat timing, the port budgets, the
 floorplan check, pins and pin table, the abstract against release 1.2's,
 views against flat timing, the four-state reset, the SRAM gate checks and
 extra reads on each variant's own copy, the design files, and at the ECO the
-masks check.
+masks check and the planted faults of the keep logic::
+
+    MASKS PASS: no held layer changed
+    FAULTS PASS: 12 of 12 planted faults fail a bench run, and the unchanged source passes all 3
+    SUMS PASS: the DEF and GDS that runs/release_1_5.sha256 lists equal release 1.5's
 
 CI: one uninterrupted ``.ci/run`` on 66490a5, in a fresh clone with an empty
 HOME, passed 20 of 20 steps in 959 s (16.0 minutes), with the spare base's

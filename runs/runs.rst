@@ -378,6 +378,16 @@ route and DRC from detailed route.
      - 0
      - 3,648 (top), no cell changed
      - ``eco_keep.rst``
+   * - all ten configurations, ``make release`` from a clean checkout
+     - d0958e6
+     - GDS, sign-off PASS at seven and OPEN (mutants) at three tops; release PASS at the spare lane, FAIL (mutants) at the spare and ECO tops
+     - +220.8 (ECO top)
+     - 0
+     - +11.7 (FF)
+     - n/a
+     - 0
+     - 3,648 (top), no cell changed
+     - ``release.rst``
 
 Power
 -----

@@ -7,7 +7,9 @@ the plan's figures, what the spares cost against release 1.4, and the runs
 that decided the stage. Figures come from the working build of the commit
 that adds this record and its sign-off runs with ``--record``
 (``make signoff-spares SIGNOFF_FLAGS=--record``); release 1.4's from its
-release run of 364de7a.
+release run of 364de7a. The clean release run of d0958e6 rebuilt both spare
+levels byte for byte and its sign-off wrote the same figures
+(``runs/release.rst``).
 
 Release layouts first
 ---------------------
