@@ -78,11 +78,15 @@ masks check and the planted faults of the keep logic::
     FAULTS PASS: 12 of 12 planted faults fail a bench run, and the unchanged source passes all 3
     SUMS PASS: the DEF and GDS that runs/release_1_5.sha256 lists equal release 1.5's
 
-CI: one uninterrupted ``.ci/run`` on 66490a5, in a fresh clone with an empty
-HOME, passed 20 of 20 steps in 959 s (16.0 minutes), with the spare base's
+CI: one uninterrupted ``.ci/run`` on 45fccc7, in a fresh clone with an empty
+HOME, passed 22 of 22 steps in 1,094 s (18.2 minutes), with the spare base's
 lane through placement, its equivalence proof and the early sign-off of both
-spare levels, the keep patches on the clean checkout, and the lock, design
-and bench checks of the three new configurations.
+spare levels, the keep patches on the clean checkout, the planted faults of
+the keep logic, and the lock, design and bench checks of the three new
+configurations. The run before it, on 88daedb, passed all 22 in 1,359 s,
+over the 20 minutes that CI must keep, with the 900 MHz grade's placement
+last in the foreground; 45fccc7 runs it in the background. The earlier run
+on 66490a5 had passed 20 steps in 959 s.
 
 Figures of the handed-off ECO top with its spare lanes are in the README's
 targets table; the cost of the spares against release 1.4 in
