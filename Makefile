@@ -17,7 +17,12 @@ include tools/tools.mk
   early-lane clean-lane \
   signoff signoff-lane signoff-lane-timing FORCE
 
+# The handed-off engine's lane and top; a variant's make names its targets.
+ifdef FLOW_GRADE
 all: lane
+else
+all: release-1-6
+endif
 
 # STAMPS
 # A stamp holds the hash of its stage's inputs and command line. It is rewritten only when that
@@ -217,13 +222,9 @@ function-top:
 # TARGETS
 lane: lane-final lane-views
 
-# Each level adds its own sign-off here.
-signoff: signoff-lane
-
 # Continuous integration takes the lane through placement, proves the stitched netlist and runs
-# the early sign-off on the placed lane. Other levels add their own prerequisites to ci.
+# the early sign-off on the placed lane.
 lane-ci: lane-equivalence early-lane
-ci: lane-ci
 
 clean-lane:
 	rm -rf $(LANE)
@@ -236,6 +237,7 @@ FORCE:
 -include flow/low_power/low_power.mk
 -include flow/spares/spares.mk
 -include flow/eco_keep/keep.mk
+-include flow/release_1_6/release_1_6.mk
 
 # HAND-OFF VIEWS
 include flow/views.mk
@@ -248,25 +250,17 @@ include flow/ops_top/pins.mk
 checks-ci: checks
 
 # RELEASE
-# The whole sign-off of every configuration, then the release bars, at which nothing may be open,
-# at release 1.5's three configurations, and the sums of the layouts of releases 1.2, 1.3 and 1.4,
-# whose sources and layouts are unchanged (the sums and the lock show it), so their own release
-# runs are not repeated (make release-runs-all runs them too).
-.PHONY: release release-runs release-runs-all
+# The whole sign-off of the handed-off engine, then the release bars, at which nothing may be open.
+# Earlier releases are built by make release at their own commits (runs/release.rst).
+.PHONY: release release-runs
 release: signoff
 	@$(MAKE) --no-print-directory release-runs
 
-release-runs:
-	@status=0; \
-	$(MAKE) --no-print-directory spares-release-runs || status=1; \
-	$(MAKE) --no-print-directory eco-keep-release-runs || status=1; \
-	$(MAKE) --no-print-directory release-1-2-sums release-1-2-sums-bad release-1-3-sums release-1-3-sums-bad || status=1; \
-	exit $$status
+release-runs: release-1-6-release-runs
 
-# EARLIER RELEASES' LAYOUTS
-# The layouts of an earlier release must be rebuilt byte for byte: make release-1-2-sums checks the
-# files that runs/release_1_2.sha256 lists, and so on. The damaged copy of the sums has one digit
-# changed and must fail.
+# LAYOUT SUMS
+# A release's layouts must be rebuilt byte for byte: make release-1-6-sums checks the files that
+# runs/release_1_6.sha256 lists. The damaged copy of the sums has one digit changed and must fail.
 release-%-sums:
 	@sha256sum --strict -c runs/release_$(subst -,_,$*).sha256 \
 	  || { echo "SUMS FAIL: a release $(subst -,.,$*) layout was not rebuilt exactly"; exit 1; }
@@ -279,20 +273,8 @@ release-%-sums-bad:
 	  || { echo "CHECK FAIL: sums not damaged"; exit 1; }
 	@$(call expect_failure,sha256sum --strict -c $(BUILD)/checks/release_$(subst -,_,$*)_damaged.sha256,FAILED,$(BUILD)/checks/release_$(subst -,_,$*)_sums_bad.log)
 
-release-runs-all: release-runs
-	@status=0; \
-	signoff run $(LANE_CONFIG) --release -j 8 --out $(BUILD)/signoff/lane_release || status=1; \
-	signoff run $(TOP_CONFIG) --release -j 8 --out $(BUILD)/signoff/top_release || status=1; \
-	signoff run signoff/ops_top_eco_margin.toml --release -j 8 --out $(BUILD)/signoff/eco_margin_release || status=1; \
-	$(MAKE) --no-print-directory grade-900-release-runs || status=1; \
-	$(MAKE) --no-print-directory low-power-release-runs || status=1; \
-	exit $$status
-
 # INTEGRATION NOTES
 include scripts/docs.mk
 
 # PICTURES
 include scripts/pictures.mk
-
-# The four-state reset check joins the sign-off scripts.
-signoff: check-xprop

@@ -63,11 +63,15 @@ check-xprop:
 
 # The damaged design loses the reset of the synchronizer's second flop, so the reset that the
 # logic sees stays unknown and every register behind it with it.
+XPROP_SYNC = $$(grep -m 1 'rtl/common/reset_sync\.sv$$' $(XPROP)/bad/design.f)
+
 check-xprop-bad:
 	@mkdir -p $(XPROP)/bad
-	@sed "/sync <= 1'b0;/d" rtl/common/reset_sync.sv > $(XPROP)/bad/reset_sync.sv
-	@! cmp -s rtl/common/reset_sync.sv $(XPROP)/bad/reset_sync.sv || { echo "CHECK FAIL: reset_sync.sv not damaged"; exit 1; }
-	@$(xprop_files) | sed "s|^rtl/common/reset_sync.sv$$|$(XPROP)/bad/reset_sync.sv|" > $(XPROP)/bad/files.f
+	@$(xprop_files) > $(XPROP)/bad/design.f
+	@grep -q 'rtl/common/reset_sync\.sv$$' $(XPROP)/bad/design.f || { echo "CHECK FAIL: no synchronizer in the list"; exit 1; }
+	@sed "/sync <= 1'b0;/d" $(XPROP_SYNC) > $(XPROP)/bad/reset_sync.sv
+	@! cmp -s $(XPROP_SYNC) $(XPROP)/bad/reset_sync.sv || { echo "CHECK FAIL: reset_sync.sv not damaged"; exit 1; }
+	@sed "s|^.*rtl/common/reset_sync\.sv$$|$(XPROP)/bad/reset_sync.sv|" $(XPROP)/bad/design.f > $(XPROP)/bad/files.f
 	@grep -q "^$(XPROP)/bad/reset_sync.sv$$" $(XPROP)/bad/files.f || { echo "CHECK FAIL: damaged file not in the list"; exit 1; }
 	@$(call expect_failure,$(call xprop_run,$(XPROP)/bad/files.f,$(XPROP)/bad/run.log),unknown in,$(XPROP)/bad/expect.log)
 

@@ -108,6 +108,15 @@ proc flow_port_path {net direction {depth 0}} {
       if {$next eq "NULL" || $next eq $net || [$next isSpecial]} continue
       if {$direction eq "in" && [$other isOutputSignal] && [llength [$next getITerms]] <= 2} {
         lassign [flow_port_path $next in [expr {$depth + 1}]] more through
+      } elseif {$direction eq "in" && [$other isOutputSignal]} {
+        # A reset pin also reaches the link registers' clear logic, so past a fanout only the
+        # registers on the net itself are the port's.
+        set more {}
+        set through {}
+        foreach load [$next getITerms] {
+          set register [$load getInst]
+          if {[$load isInputSignal] && [[$register getMaster] findMTerm CLK] ne "NULL"} { lappend more $register }
+        }
       } elseif {$direction eq "out" && [$other isInputSignal]} {
         lassign [flow_port_path $next out [expr {$depth + 1}]] more through
       } else {

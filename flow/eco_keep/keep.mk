@@ -35,16 +35,21 @@ eco-keep-model-test: $(ECO_KEEP_SRC)/.applied
 # configuration packets' run and both reset runs. The unchanged copy must pass all three and each
 # fault must fail one. The damaged list plants a fault that only rewords a comment, which must
 # survive and so fail the check.
-ECO_KEEP_FAULTS := $(ECO_KEEP)/checks/faults
+# A later release runs them on its own copy and design file (KEEP_FAULTS_SRC, KEEP_FAULTS_DESIGN and
+# KEEP_FAULTS_DIR on the command line).
+KEEP_FAULTS_SRC ?= $(ECO_KEEP_SRC)
+KEEP_FAULTS_DESIGN ?= designs/ops_top_eco_keep.json
+KEEP_FAULTS_DIR ?= $(ECO_KEEP)/checks/faults
+ECO_KEEP_FAULTS := $(KEEP_FAULTS_DIR)
 ECO_KEEP_FAULT_RUNS := --run '+test=check +case=config_packets' --run '+test=reset +case=reset_pre' \
   --run '+test=idle_reset +case=reset_pre'
-eco_keep_faults = python3 scripts/keep_faults.py --source $(ECO_KEEP_SRC)/rtl/top/top_ingress.sv \
-  --filelist $(ECO_KEEP_FAULTS)/top.f --design designs/ops_top_eco_keep.json $(ECO_KEEP_FAULT_RUNS) \
+eco_keep_faults = python3 scripts/keep_faults.py --source $(KEEP_FAULTS_SRC)/rtl/top/top_ingress.sv \
+  --filelist $(ECO_KEEP_FAULTS)/top.f --design $(KEEP_FAULTS_DESIGN) $(ECO_KEEP_FAULT_RUNS) \
   --simulate '$(call simulate,{filelist},ops_tb,1)' --jobs $(THREADS) --faults $(1) --out $(2)
 
-$(ECO_KEEP_FAULTS)/top.f: $(ECO_KEEP_SRC)/.applied designs/ops_top_eco_keep.json
+$(ECO_KEEP_FAULTS)/top.f: $(KEEP_FAULTS_SRC)/.applied $(KEEP_FAULTS_DESIGN)
 	@mkdir -p $(@D)
-	@{ ls tests/models/*.sv; python3 -c 'import json; d = json.load(open("designs/ops_top_eco_keep.json")); \
+	@{ ls tests/models/*.sv; python3 -c 'import json; d = json.load(open("$(KEEP_FAULTS_DESIGN)")); \
 	  print("\n".join(d["files"] + d["bench"]["files"]))'; } > $@
 
 eco-keep-faults: $(ECO_KEEP_FAULTS)/top.f scripts/keep_faults.py tests/keep_faults/faults.tsv
@@ -218,7 +223,6 @@ signoff-eco-keep: eco-keep-gds
 	$(MAKE) --no-print-directory $(ECO_KEEP_RTL_CHECKS) low-power-extra-reads low-power-extra-reads-bad || status=1; \
 	exit $$status
 
-signoff: signoff-eco-keep
 
 eco-keep-release-runs:
 	signoff run signoff/ops_top_eco_keep.toml --release -j 8 --out $(ECO_KEEP)/signoff/release

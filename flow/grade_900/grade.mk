@@ -79,7 +79,6 @@ signoff-grade-900: $(ECO_MARGIN_SRC)/.applied
 	$(MAKE) --no-print-directory grade-900-designs grade-900-designs-bad || status=1; \
 	exit $$status
 
-signoff: signoff-grade-900
 
 grade-900-release-runs:
 	@status=0; \

@@ -195,7 +195,6 @@ signoff-low-power: $(LOW_POWER_SRC)/.applied
 	$(MAKE) --no-print-directory low-power-extra-reads low-power-extra-reads-bad || status=1; \
 	exit $$status
 
-signoff: signoff-low-power
 
 low-power-release-runs:
 	@status=0; \

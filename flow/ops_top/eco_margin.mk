@@ -170,7 +170,6 @@ signoff-eco-margin: eco-margin
 signoff-eco-margin-timing: eco-margin
 	signoff run signoff/ops_top_eco_margin.toml --only $(TOP_SIGNOFF_TIMING) -j 8 --out $(BUILD)/signoff/eco_margin_timing
 
-signoff: signoff-eco-margin
 
 # FUNCTION
 # The sign-off's bench, coverage and mutant checks of the patched RTL, as for the base levels.

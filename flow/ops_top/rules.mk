@@ -231,14 +231,12 @@ signoff-top: top-final top-gds
 signoff-top-timing: top-final top-gds
 	signoff run $(TOP_CONFIG) --only $(TOP_SIGNOFF_TIMING) -j 8 --out $(BUILD)/signoff/top_timing
 
-signoff: signoff-top
 
 # TARGETS
 top: top-final top-gds
 
 # Continuous integration places the top on the lane's views and holds it to the floorplan plan.
 top-ci: top-floorplan-check early-top
-ci: top-ci
 
 clean-top:
 	rm -rf $(TOP)

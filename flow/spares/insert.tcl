@@ -238,6 +238,18 @@ proc row_start {x y width} {
   return ""
 }
 
+# Whether every row of a group centred at x y finds its place. A footprint clear of the keep-outs
+# can still meet a row that is cut short or taken, near a lane's halo say.
+proc fits {x y} {
+  global core row_height spare_rows length
+  set first_row [expr {[$core yMin] + round(double($y - [$core yMin]) / $row_height - $spare_rows / 2.0) * $row_height}]
+  for {set row 0} {$row < $spare_rows} {incr row} {
+    set row_y [expr {$first_row + $row * $row_height}]
+    if {[row_start [expr {$x - $length($row) / 2}] $row_y $length($row)] eq ""} { return 0 }
+  }
+  return 1
+}
+
 # GRID
 # Group centres lie a pitch apart on a grid centred on the core. A point whose footprint meets a
 # keep-out moves to the nearest free place within half a pitch, searched in steps of two rows.
@@ -264,14 +276,15 @@ for {set j 0} {$j < $lines} {incr j} {
     set x [expr {$core_x + round(($i - ($columns - 1) / 2.0) * $pitch)}]
     set y [expr {$core_y + round(($j - ($lines - 1) / 2.0) * $pitch)}]
     set reason [blocked $x $y]
-    if {$reason eq ""} {
+    if {$reason eq "" && [fits $x $y]} {
       lappend sites [list $x $y $x $y]
       continue
     }
+    if {$reason eq ""} { set reason "rows taken" }
     set found 0
     foreach offset $offsets {
       lassign $offset distance dy dx
-      if {[blocked [expr {$x + $dx}] [expr {$y + $dy}]] eq ""} {
+      if {[blocked [expr {$x + $dx}] [expr {$y + $dy}]] eq "" && [fits [expr {$x + $dx}] [expr {$y + $dy}]]} {
         lappend sites [list $x $y [expr {$x + $dx}] [expr {$y + $dy}]]
         set found 1
         break
@@ -337,7 +350,7 @@ while 1 {
   set place ""
   foreach offset $near {
     lassign $offset distance dx dy
-    if {[blocked [expr {$x + $dx}] [expr {$y + $dy}]] eq ""} {
+    if {[blocked [expr {$x + $dx}] [expr {$y + $dy}]] eq "" && [fits [expr {$x + $dx}] [expr {$y + $dy}]]} {
       set place [list [expr {$x + $dx}] [expr {$y + $dy}]]
       break
     }

@@ -101,7 +101,6 @@ signoff-spares: $(SPARES_SRC)/.applied
 	  low-power-gate-timing low-power-extra-reads low-power-extra-reads-bad || status=1; \
 	exit $$status
 
-signoff: signoff-spares
 
 spares-release-runs:
 	@status=0; \
