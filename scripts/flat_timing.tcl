@@ -1,4 +1,5 @@
-source scripts/flat_setup.tcl
+# A test netlist comes with a setup script of its own.
+source [expr {[info exists ::env(FLAT_SETUP)] ? $::env(FLAT_SETUP) : "scripts/flat_setup.tcl"}]
 
 set corner [lindex $flat_corners 0]
 set mode $::env(FLAT_MODE)
@@ -31,9 +32,17 @@ proc worst_path {check args} {
   list [get_property $end slack] [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]
 }
 
-set classes {lane ring_hop lane_to_spine spine_to_lane spine port}
+# Clock gates are not registers to the timer, so their enables form a class of their own.
+set clock_gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+set gate_enables [get_pins -quiet [lmap gate $clock_gates { string cat [get_full_name $gate] /ENA }]]
+if {[llength $gate_enables] != [llength $clock_gates]} {
+  error "[llength $gate_enables] enable pins on [llength $clock_gates] clock gates"
+}
+
+set classes {lane ring_hop lane_to_spine spine_to_lane spine port clock_gate}
 set file [open $reports/flat_$tag.rpt w]
 puts $file "$mode $corner: worst slack by class of path, and endpoints that fail, ps"
+puts $file [format "clock_gate enables %d" [llength $gate_enables]]
 foreach check {max min} {
   set worst [dict create]
   foreach from $levels {
@@ -50,6 +59,10 @@ foreach check {max min} {
     if {[llength $found] && (![dict exists $worst port] || [lindex $found 0] < [lindex [dict get $worst port] 0])} {
       dict set worst port $found
     }
+  }
+  if {[llength $gate_enables]} {
+    set found [worst_path $check -to $gate_enables]
+    if {[llength $found]} { dict set worst clock_gate $found }
   }
   set failing [llength [find_timing_paths -path_delay $check -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
   foreach class $classes {
@@ -70,7 +83,6 @@ close $file
 # Worst path into each level's flops and gates, then the worst setup and hold paths in full.
 if {$mode eq "shift"} {
   set scan_enable [get_ports scan_en]
-  set clock_gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
   set file [open $reports/flat_$tag.rpt a]
   set detail [open $reports/scan_enable_$tag.rpt w]
   puts $detail "$mode $corner: worst scan_en path into each level's scan flops and clock gates, ps"

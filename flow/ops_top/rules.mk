@@ -125,10 +125,32 @@ FLAT_REPORTS := $(foreach mode,func shift,$(foreach corner,SS FF,$(FLAT)/flat_$(
 $(FLAT)/lane_budgets.rpt: $(FLAT)/flat_func_SS.rpt $(FLAT)/flat_func_FF.rpt scripts/lane_budgets.py
 	@python3 scripts/lane_budgets.py $(FLAT)/flat_ports_func_SS.tsv $(FLAT)/flat_ports_func_FF.tsv --out $@
 
-# Every class of path in both modes at both corners must meet setup and hold.
+# Every class of path in both modes at both corners must meet setup and hold, and no endpoint may
+# fail. A report that lacks a class, a count or a line that the check can read fails as well.
+flat_check = python3 scripts/flat_check.py $(1)
+
 top-flat-timing: $(FLAT_REPORTS) $(FLAT)/lane_budgets.rpt
 	@cat $(FLAT_REPORTS)
-	@! grep -h "^setup\|^hold" $(FLAT_REPORTS) | awk '$$3 < 0 { found = 1; print "FLAT TIMING FAIL: " $$0 } END { exit !found }'
+	@$(call flat_check,$(FLAT_REPORTS))
+
+# The damaged copy of a report has 12 failing setup endpoints.
+.PHONY: top-flat-timing-bad top-flat-timing-gate-bad
+top-flat-timing-bad: $(FLAT)/flat_func_SS.rpt top-flat-timing-gate-bad
+	@mkdir -p $(FLAT)/bad
+	@sed 's/^setup failing endpoints [0-9]*$$/setup failing endpoints 12/' $< > $(FLAT)/bad/flat_func_SS.rpt
+	@$(call expect_failure,$(call flat_check,$(FLAT)/bad/flat_func_SS.rpt),setup failing endpoints 12,$(FLAT)/bad/expect.log)
+
+# A flop, a clock gate and a flop, at a period that the path into the gate's enable misses. The
+# netlist runs through the same classes and check, which must fail it on the clock gate's class.
+FLAT_GATE := $(FLAT)/gate_fixture
+
+top-flat-timing-gate-bad:
+	@mkdir -p $(FLAT_GATE)
+	@rm -f $(FLAT_GATE)/flat_func_SS.rpt
+	@FLAT_SETUP=tests/flat_timing/setup.tcl FLAT_MODE=func FLAT_CORNERS=SS \
+	  $(call place_and_route,ops_top,scripts/flat_timing.tcl,,$(FLAT_GATE)/flat_func_SS.rpt,$(FLAT_GATE)/flat.log) \
+	  || { tail -20 $(FLAT_GATE)/flat.log; exit 1; }
+	@$(call expect_failure,$(call flat_check,$(FLAT_GATE)/flat_func_SS.rpt --classes 'spine port clock_gate'),FAIL: .*setup clock_gate,$(FLAT_GATE)/expect.log)
 
 # CLOCK REPORT
 # Tap arrivals at SS and FF, the segment budgets, insertion and global skew on the flat design.
@@ -215,6 +237,7 @@ signoff-top: top-final top-gds
 	signoff run $(TOP_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/top_full || status=1; \
 	$(MAKE) --no-print-directory top-clock-report || status=1; \
 	$(MAKE) --no-print-directory top-flat-timing || status=1; \
+	$(MAKE) --no-print-directory top-flat-timing-bad || status=1; \
 	$(MAKE) --no-print-directory check-scan-top CHECK_TOP_NETLIST=$(TOP_FINAL)/ops_top.v || status=1; \
 	$(call vt_mix,$(TOP_FINAL)/ops_top.def --block ops_lane) || status=1; \
 	$(call hold_buffers,$(TOP_FINAL)/ops_top.def --block ops_lane) || status=1; \
