@@ -57,10 +57,10 @@ that covers it. Bench runs are named by their ``+case`` argument.
      - Lane outline in multiples of the layers' common pitch, symmetric track offsets, origins snapped to the grid.
      - ``scripts/check_floorplan.py`` in CI
    * - R9
-     - Reset reached ``in_ready`` and ``out_valid`` several cycles after ``rst_n`` fell.
-     - low
-     - The interface states the latency (at most 4 cycles).
-     - bench ``reset_mid``
+     - Reset reached ``in_ready`` and ``out_valid`` three edges after ``rst_n`` fell, so the ingress took a beat while already in reset, and the lane links later still.
+     - medium
+     - The spine's port and link handshake registers clear on the synchronizer's output, and each lane's link registers on its reset pin, which now falls at the first edge. Nothing is transferred after the first edge (release 1.6).
+     - bench ``reset_pre`` in the ``reset`` run (five entry resets, ``eco/release_1_6/30-tests.patch``); the link check in ``ops_top``
    * - R10
      - The egress output delay looked 15 ps short when counted from the clock port.
      - none
@@ -405,3 +405,37 @@ all twelve D cones of release 1.4's top netlist, over every input combination
      - medium
      - Two blocks at the end of ``config_packets``: ``M`` = 5 written, then kept by a packet whose ``M`` field is 0, each stored at ``M`` = 5 and compressed at ``M`` = 0.
      - ``make eco-keep-faults`` (``kept_margin_loads_0``); sign-off ``bench`` of ``ops_top_eco_keep``
+
+Reset entry and ring split
+--------------------------
+
+The plan of release 1.6 (the reset entry of ``doc/interface.rst`` and the ring
+hop split of ``runs/lane_budgets.rst``) was reviewed by a reviewer with no part
+in it, who worked reset entry and release cycle by cycle at every phase of
+the fall, in both modes and with the clock gates, and the hop arithmetic in
+all four placements at SS and FF. That gave E1 to E3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - The hop's minimums add up only through the wire: the driving lane holds ``ring_out`` 10 ps past its mean edge and the receiving lane assumes 20 ps, so a 10 ps channel with the receiving lane's clock 15 ps later misses hold by 5 ps, and more with OCV on the diverging branches.
+     - medium
+     - None in the budgets. Flat timing times every hop with both lanes' trees and the top's, and the hold class of lane-to-lane paths must pass at SS and FF.
+     - ``make top-flat-timing`` (``ring_hop`` hold); ``make check-port-budgets``
+   * - E2
+     - The setup split filled the cycle with no share for the two lanes' clock difference, so a hop with both lanes at their budgets and a 300 ps channel misses by that difference.
+     - low
+     - The 300 ps share is for the channel wire and the clock difference together. Flat timing judges every hop.
+     - ``make top-flat-timing`` (``ring_hop`` setup)
+   * - E3
+     - The timer does not follow ``rst_n``'s clear beyond the synchronizer, so the fall reaches the reset stage, the lanes' resets and the handshake registers untimed. When ``rst_n`` falls within a few tens of ps of an edge, one lane may see it an edge after the spine, and its links stay up at the third edge, when the spine is already in reset.
+     - low
+     - None. The spine discards what reaches it in reset, and the timed release keeps the spread under one cycle. The interface and the SDC state the window.
+     - ``constraints/release_1_6/ops_top_func.sdc``; ``doc/interface.rst`` (Reset)

@@ -431,13 +431,17 @@ regard to ``clk``. Its paths end only at the synchronizer's clear pins and
 are bounded to 650 ps from the pin, which with 600 ps outside brings an
 assertion to both flops within one cycle.
 
-========================================  =====================================
+========================================  ==========================================================
 Item                                      Value
-========================================  =====================================
+========================================  ==========================================================
 minimum pulse                             16 cycles of ``clk``
-``in_ready`` and ``out_valid`` at 0       at most 4 cycles after ``rst_n`` falls
+last ingress or egress transfer           at the first rising edge of ``clk`` after ``rst_n`` falls
+``in_ready`` and ``out_valid`` at 0       from the first rising edge after ``rst_n`` falls
 ``in_ready`` at 1                         within 24 cycles after ``rst_n`` rises
-========================================  =====================================
+========================================  ==========================================================
+
+The synchronizer's output also clears the port and link handshake registers
+directly, so these paths are timed like the one into the first reset stage.
 
 ``clk`` must run during the pulse. A shorter pulse leaves the engine in an
 undefined state. The lanes get a synchronous reset from the spine that lasts

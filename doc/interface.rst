@@ -76,13 +76,17 @@ field by field. A configuration packet therefore never needs space, never
 causes ``in_ready`` to fall, and never waits behind an incomplete block.
 
 ``in_ready`` is driven from a register and does not depend on ``in_valid``
-or ``in_type`` in the same cycle.
+or ``in_type`` in the same cycle. The host may withdraw ``in_valid`` before a
+transfer. Only transferred beats count.
 
 ``in_ready`` falls only after a data beat could not be written at once,
 because the staging slot of its block was still in use or because the
 staging RAM that holds the slot was claimed by the dispatcher or by a stored
-copy (see Arbitration below). The ingress holds up to two such beats, and
-``in_ready`` rises again once they have been written.
+copy (see Arbitration below). ``in_ready`` falls in the second cycle after
+such a beat is taken. The ingress holds up to two such beats. ``in_ready`` is
+1 in the cycle after one at whose end no such beat waits, 0 after one at
+whose end two wait, and after one at whose end one waits it takes the
+inverse of its value in that cycle, so that a second beat can be taken.
 
 Egress
 ------
@@ -109,9 +113,16 @@ first beat, with no gap. Every beat but the last carries 32 bytes
 and has ``out_last`` = 1. A stored block is therefore 129 beats, and the last
 one carries 4 bytes. Bytes above ``out_bytes`` are 0.
 
-``out_valid`` stays 1 and ``out_data``, ``out_last`` and ``out_bytes`` stay
-unchanged while ``out_ready`` is 0. Back-to-back blocks may follow with no
-idle cycle between them.
+``out_valid``, ``out_data``, ``out_last`` and ``out_bytes`` are driven from
+registers and do not depend on ``out_ready`` in the same cycle. ``out_valid``
+stays 1 and ``out_data``, ``out_last`` and ``out_bytes`` stay unchanged while
+``out_ready`` is 0. Back-to-back blocks may follow with no idle cycle between
+them.
+
+A block sent into an idle engine with ``out_ready`` at 1 leaves in full at
+most 20,000 cycles after its last data beat is accepted. With ``in_valid``
+and ``out_ready`` held at 1, the last beats of consecutive output blocks are
+at most 5,000 cycles apart on average, for any data and configuration.
 
 LZ4 block contents
 ------------------
@@ -137,16 +148,25 @@ Reset
 two-flop synchronizer. The minimum pulse is 16 clock cycles. A shorter pulse
 leaves the engine in an undefined state.
 
-================================================  =======================
-Event                                             Latency from ``rst_n`` falling
-================================================  =======================
-``in_ready`` = 0 and ``out_valid`` = 0            at most 4 cycles
-``seq_valid``, ``fill_valid`` at every lane = 0   at most 4 cycles
-================================================  =======================
+====================================================================  ===============================
+Event                                                                 From ``rst_n`` falling
+====================================================================  ===============================
+last ingress or egress transfer                                       first rising edge at most
+``in_ready``, ``out_valid`` and the top's ``fill_valid``,             0 from the first rising edge
+``seq_credit`` and ``ring_out`` at 0
+every lane's ``fill_credit``, ``seq_valid`` and ``ring_out`` at 0     0 from the second rising edge
+spine units and lanes in reset                                        from the third rising edge
+====================================================================  ===============================
 
-From then until release, no port and no lane link accepts or presents a
-beat. After ``rst_n`` rises, ``in_ready`` rises within 24 cycles, and the
-first data beat accepted is beat 0 of a block. All staged and partly
+Latencies count rising edges of ``clk`` after the edge of ``rst_n``. The
+first rising edge after ``rst_n`` falls can still complete an ingress or
+egress transfer, because the logic behind each port is not yet in reset
+then. From the second edge until release, no port and no lane link accepts
+or presents a beat or returns a credit. When ``rst_n`` falls so close to an
+edge that the synchronizer's output reaches the handshake registers only
+after it, the next edge counts as the first.
+After ``rst_n`` rises, ``in_ready`` rises within 24 cycles, and the first
+data beat accepted is beat 0 of a block. All staged and partly
 compressed blocks are lost, and the configuration returns to its reset
 values, also when a packet with keep bits at 1 stands on ``in_data`` during
 the reset. The host must withdraw a beat that it holds during reset, and resend
@@ -157,6 +177,8 @@ The engine has one reset. The lanes receive it from the top as a
 synchronous ``rst_n`` that the top holds for at least 12 cycles, so a lane
 is never reset alone. A lane registers its ``rst_n`` at the pin, so it takes
 ring words and fill beats from the second cycle after its ``rst_n`` rises.
+Its link registers (``fill_credit``, ``seq_valid`` and ``ring_out``) also
+clear on the pin itself, one edge before the rest of the lane.
 
 Arbitration
 -----------
@@ -299,7 +321,10 @@ Lane timing budgets
 Each lane port has one input or output budget for all four placements,
 counted from the mean clock arrival at the lane's registers. The lane was
 first built with 750 ps at most and 50 ps at least at every port. Flat
-timing across both levels then set the budgets by port, which
-``constraints/ops_lane_func.sdc`` and ``constraints/ops_lane_shift.sdc``
-carry and ``runs/lane_budgets.rst`` derives. Shift mode keeps the same
-minimums, because hold does not depend on the period.
+timing across both levels then set the budgets by port. A ring hop runs from
+one lane's ``ring_out`` to the next lane's ``ring_in``, so its cycle is split
+once between the driving lane, the channel and the receiving lane, and the
+two budgets add up to the cycle and the channel's share. The handed-off
+engine's budgets stand in ``constraints/release_1_6/ops_lane_func.sdc`` and
+``ops_lane_shift.sdc``, and ``runs/lane_budgets.rst`` derives them. Shift mode
+keeps the same minimums, because hold does not depend on the period.

@@ -119,3 +119,51 @@ The scan budgets now carry the top's own scan budget and the spine's delay
 for both in ``shift``), and the minimums of ``fill_valid``, ``fill_data``,
 ``scan_out`` and ``seq_last`` and the maximum of ``seq_credit`` were widened
 by 20 to 40 ps. The final margins are in ``final_floorplan.rst``.
+
+Ring hop split
+--------------
+
+A ring hop runs from one lane's ``ring_out`` register straight to the next
+lane's ``ring_in`` register, with only channel wire between them. A lane
+that meets its own budgets meets every hop only when the two budgets add up
+to the cycle and the wire:
+
+``O + I >= T - u + W``
+
+where ``O`` is ``ring_out``'s output maximum, ``I`` is ``ring_in``'s input
+maximum, ``T`` the period, ``u`` the setup uncertainty and ``W`` the hop's
+wire. The earlier sets promised the same part of the cycle to both lanes:
+
+==========================================  =====  =====  ========  ========
+Set                                         O      I      O + I     T - u
+==========================================  =====  =====  ========  ========
+``constraints/`` (800 MHz)                  750    310    1,060     1,215
+``constraints/low_power/``                  750    360    1,110     1,215
+``constraints/grade_900/``                  300    350    650       1,076
+==========================================  =====  =====  ========  ========
+
+Flat timing passed with them only because the pin registers are much faster
+than their budgets. Release 1.6 splits the hop's 1,215 ps once, from the
+figures of the low-power revision's flat timing (``ring_in`` arrival at most
+314.5 ps, the outside's share after ``ring_out`` at most 249.8 ps, so the
+hop's wire is under 250 ps):
+
+======================================  ======  ================================================
+Share                                   ps      Budget
+======================================  ======  ================================================
+driving lane, clock to ``ring_out``     400     ``ring_out`` output maximum 1,215 - 400 = 815
+channel wire                            300
+receiving lane, ``ring_in`` to D        515     ``ring_in`` input maximum 400 + 300 = 700
+======================================  ======  ================================================
+
+``O + I`` = 815 + 700 = 1,515 ps = 1,215 + 300, so any hop whose wire is
+300 ps or less meets setup when both lanes meet their budgets. The hold side
+already adds up: the driving lane holds ``ring_out`` 10 ps past its mean
+edge (minimum -10 ps) and the receiving lane assumes 20 ps (minimum 20 ps),
+which a hop's wire covers from 10 ps on. The earliest arrival seen in flat
+timing was 35.1 ps. The top's own hops, from its ring unit to lane 0 and
+from lane 3 back, are timed at the top on the lanes' views.
+
+Only release 1.6's set carries the split (``constraints/release_1_6/``,
+``signoff/ops_lane_release_1_6.toml``). The other sets stay as their
+releases built them.
