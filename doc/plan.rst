@@ -177,8 +177,9 @@ arrival. A script places and sizes the H-tree buffers by query.
 Segment                        Budget at SS
 =============================  ==============
 pin to H root                  90 ps
-H root to lane pin or tap      110 ps
+H root to tap on the bar       110 ps
 lane pin to lane flop          300 ps
+H root to lane flop            410 ps
 margin                         95 ps
 insertion, root to any flop    595 ps at most
 =============================  ==============
@@ -186,7 +187,10 @@ insertion, root to any flop    595 ps at most
 Both leg junctions lie over staging SRAMs, so the spine taps stand on the
 bar at the nearest point clear of the SRAM and its halo, beside the leg
 buffer that drives both legs of its side. Every branch, the lanes included,
-is padded at its head toward the latest one. The kit's width table has no
+is padded at its head toward the latest one. A lane's legs reach its pin in
+about 105 ps before padding, and a pad on them takes time that the lane's own
+tree leaves unused, so the legs and the lane tree share one budget from the
+root to a lane flop. The kit's width table has no
 double width on M6 and M7, so the trunk and the H get double spacing only.
 The measured figures are in ``runs/top_clock_tree.rst``.
 

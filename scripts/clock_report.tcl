@@ -7,6 +7,14 @@ set limit_insertion 595.0
 set limit_skew 100.0
 set limit_tap_spread 15.0
 
+# The damaged copy makes the leg buffers three times slower, as a leg padded far past the lanes'
+# spare tree budget would be.
+if {[info exists ::env(CLOCK_DAMAGE)]} {
+  set legs [get_cells -quiet clock_*legs*]
+  if {![llength $legs]} { error "no leg buffers to damage" }
+  set_timing_derate -late 3.0 -cell_delay $legs
+}
+
 # TAPS
 # The taps are the cells that take the clock off the H's bar: the four spine taps and the feeds of
 # the two pairs of legs. A lane's clock pin is timed at the cells that it feeds inside the lane.
@@ -60,6 +68,7 @@ foreach corner $flat_corners {
   set late_values {}
   set early_values {}
   set lane_worst 0.0
+  set lane_latest 0.0
   set sums {top 0.0 lanes 0.0}
   set counts {top 0 lanes 0}
   foreach pin $flops {
@@ -72,6 +81,7 @@ foreach corner $flat_corners {
     foreach lane $lanes {
       if {[string match $lane/* $name]} {
         set lane_worst [expr {max($lane_worst, $late - [dict get $arrivals $lane])}]
+        set lane_latest [expr {max($lane_latest, $late)}]
         set level lanes
       }
     }
@@ -91,8 +101,15 @@ foreach corner $flat_corners {
   set root [lindex [clock_arrival [get_pins clock_root/A] $corner] 1]
   set port_to_root [expr {$root - [lindex [clock_arrival [get_ports clk] $corner] 1]}]
   item "SS pin to H root" $port_to_root $limit_pin_root
-  item "SS H root to lane pin or spine tap" [expr {[tcl::mathfunc::max {*}$values] - $root}] $limit_root_tap
+  set tap_latest [tcl::mathfunc::max {*}[lmap name [dict keys $taps] { dict get $arrivals $name }]]
+  set lane_pin_latest [tcl::mathfunc::max {*}[lmap name [dict keys $lane_pins] { dict get $arrivals $name }]]
+  item "SS H root to tap" [expr {$tap_latest - $root}] $limit_root_tap
+  puts $file [format "      H root to lane pin, with the legs' padding %7.1f ps" [expr {$lane_pin_latest - $root}]]
   item "SS lane pin to lane flop" $lane_worst $limit_lane_tree
+
+  # The legs are padded toward the latest branch, so they may take what the lane's own tree
+  # leaves of its budget: the root to lane flop budget is the sum of both segments.
+  item "SS H root to lane flop" [expr {$lane_latest - $root}] [expr {$limit_root_tap + $limit_lane_tree}]
   item "SS insertion, port to any flop" $latest $limit_insertion
 }
 close $file

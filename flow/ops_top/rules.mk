@@ -162,6 +162,13 @@ $(FLAT)/clock_report.rpt: $(FLAT_INPUTS) scripts/clock_report.tcl
 top-clock-report: $(FLAT)/clock_report.rpt
 	@cat $<
 
+# The damaged copy slows the leg buffers threefold and must fail the root to lane flop budget.
+.PHONY: top-clock-report-bad
+top-clock-report-bad: $(FLAT_INPUTS) scripts/clock_report.tcl
+	@mkdir -p $(FLAT)/clock_bad
+	@$(call expect_failure,CLOCK_DAMAGE=1 $(call flat_inputs,func,SS FF) $(call place_and_route,ops_top,scripts/clock_report.tcl,,$(FLAT)/clock_bad/clock_report.rpt,$(FLAT)/clock_bad/clock_report.log) \
+	  || { cat $(FLAT)/clock_bad/clock_report.rpt; false; },FAIL  SS H root to lane flop,$(FLAT)/clock_bad/expect.log)
+
 # STATIC IR DROP
 # The finished grid with the bumps as sources, against the top's 2% share. Each lane carries the
 # power of the lane's own sign-off run. This is a step of the grid's design: it reads the grid
@@ -236,6 +243,7 @@ signoff-top: top-final top-gds
 	@status=0; \
 	signoff run $(TOP_CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/top_full || status=1; \
 	$(MAKE) --no-print-directory top-clock-report || status=1; \
+	$(MAKE) --no-print-directory top-clock-report-bad || status=1; \
 	$(MAKE) --no-print-directory top-flat-timing || status=1; \
 	$(MAKE) --no-print-directory top-flat-timing-bad || status=1; \
 	$(MAKE) --no-print-directory check-scan-top CHECK_TOP_NETLIST=$(TOP_FINAL)/ops_top.v || status=1; \
