@@ -1,10 +1,19 @@
 # LAYOUT PICTURES
-# Small pictures of each level's newest layout, the ECO top, the 900 MHz top, the low-power top and
-# the keep ECO's top for runs/ and the README, drawn by OpenROAD's viewer.
+# Small pictures for runs/ and the README, drawn by OpenROAD's viewer: release 1.6's top, and with
+# pictures-earlier each level's newest layout, the ECO top, the 900 MHz top, the low-power top and
+# the keep ECO's top, where their builds exist.
 picture_def = $(lastword $(wildcard $(foreach stage,7_detail_place 8_cts 9_route final/$(2),$(1)/$(stage).def)))
 
-.PHONY: pictures picture-eco-keep
-pictures: picture-eco-keep
+.PHONY: pictures pictures-earlier picture-eco-keep picture-release-1-6
+pictures: picture-release-1-6
+
+picture-release-1-6:
+	@mkdir -p runs
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/release_1_6/ops_top/final/ops_top.def PICTURE_PNG=runs/ops_top_release_1_6.png \
+	  PICTURE_LEFS=$(BUILD)/release_1_6/ops_lane/views/ops_lane.lef \
+	  openroad -exit -no_init -no_splash scripts/picture.tcl > $(BUILD)/picture_release_1_6.log 2>&1
+
+pictures-earlier: picture-eco-keep
 	@mkdir -p runs
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(call picture_def,$(BUILD)/ops_lane,ops_lane) PICTURE_PNG=runs/ops_lane.png \
 	  openroad -exit -no_init -no_splash scripts/picture.tcl > $(BUILD)/picture_lane.log 2>&1
