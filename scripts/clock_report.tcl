@@ -4,15 +4,21 @@ set limit_pin_root 90.0
 set limit_root_tap 110.0
 set limit_lane_tree 300.0
 set limit_insertion 595.0
+set limit_margin 95.0
+set limit_root_lane_flop [expr {$limit_insertion - $limit_pin_root - $limit_margin}]
 set limit_skew 100.0
 set limit_tap_spread 15.0
 
-# The damaged copy makes the leg buffers three times slower, as a leg padded far past the lanes'
-# spare tree budget would be.
+# The damaged copy delays each leg buffer by 200 ps, as a leg padded far past the lanes' spare
+# tree budget would be, with or without pads on the legs.
 if {[info exists ::env(CLOCK_DAMAGE)]} {
-  set legs [get_cells -quiet clock_*legs*]
-  if {![llength $legs]} { error "no leg buffers to damage" }
-  set_timing_derate -late 3.0 -cell_delay $legs
+  set legs [get_cells -quiet {clock_legs_w clock_legs_e}]
+  if {[llength $legs] != 2} { error "no leg buffers to damage" }
+  foreach leg $legs {
+    foreach corner $flat_corners {
+      set_assigned_delay -cell -max -scene $corner -from [get_pins [get_full_name $leg]/A] -to [get_pins [get_full_name $leg]/Y] 200
+    }
+  }
 }
 
 # TAPS
@@ -108,8 +114,8 @@ foreach corner $flat_corners {
   item "SS lane pin to lane flop" $lane_worst $limit_lane_tree
 
   # The legs are padded toward the latest branch, so they may take what the lane's own tree
-  # leaves of its budget: the root to lane flop budget is the sum of both segments.
-  item "SS H root to lane flop" [expr {$lane_latest - $root}] [expr {$limit_root_tap + $limit_lane_tree}]
+  # leaves: the root to lane flop budget is the insertion's less the pin's segment and the margin.
+  item "SS H root to lane flop" [expr {$lane_latest - $root}] $limit_root_lane_flop
   item "SS insertion, port to any flop" $latest $limit_insertion
 }
 close $file

@@ -354,20 +354,27 @@ set pad_cell ${clock_pad_buffer}_ASAP7_75t_$clock_threshold
 set report [open $reports/clock_padding.rpt w]
 puts $report [format "lane insertion %.1f ps at SS by its view, branch target %.1f ps from the bar" \
   [lane_insertion [get_property [lindex [dict get $branches legs_w] 4 0] slew_max]] $target]
+# Both pairs of legs take the same number of pads, decided on the mean of the two, so that the
+# four lane pins stay together whatever the target.
+set lane_pads -1
 dict for {name branch} $branches {
   set head [lindex $branch 1]
   set input [expr {[$head findITerm A] ne "NULL" ? "A" : "CLK"}]
   set before [dict get $latencies $name]
   set latency $before
   set added 0
-  while {$latency < $target && $added < 24} {
+  set lanes [expr {[lindex $branch 0] eq "lanes"}]
+  set shared 0.0
+  if {$lanes} { set shared [expr {([dict get $latencies legs_w] + [dict get $latencies legs_e]) / 2.0 - $before}] }
+  set decided [expr {$lanes && $lane_pads >= 0}]
+  while {$decided ? $added < $lane_pads : $latency + $shared < $target && $added < 24} {
     set pad [$block findInst [get_full_name [insert_buffer -buffer_cell $pad_cell \
       -load_pins [list [$head getName]/$input] -buffer_name clock_pad_$name -net_name clock_pad_${name}_net]]]
     estimate_parasitics -placement
     set next [branch_latency $branch]
 
     # A pad that overshoots by more than the branch falls short is taken out again.
-    if {$next - $target > $target - $latency} {
+    if {!$decided && $next + $shared - $target > $target - $latency - $shared} {
       set feed [[$pad findITerm A] getNet]
       set between [[$pad findITerm Y] getNet]
       [$head findITerm $input] disconnect
@@ -382,6 +389,7 @@ dict for {name branch} $branches {
     set latency $next
     incr added
   }
+  if {$lanes && !$decided} { set lane_pads $added }
   puts $report [format "%-30s %5.1f ps, %2d pads, %5.1f ps" $name $before $added $latency]
 }
 close $report

@@ -162,12 +162,14 @@ $(FLAT)/clock_report.rpt: $(FLAT_INPUTS) scripts/clock_report.tcl
 top-clock-report: $(FLAT)/clock_report.rpt
 	@cat $<
 
-# The damaged copy slows the leg buffers threefold and must fail the root to lane flop budget.
+# The damaged copy delays the leg buffers by 200 ps and must fail the root to lane flop budget,
+# by the run's own verdict.
 .PHONY: top-clock-report-bad
 top-clock-report-bad: $(FLAT_INPUTS) scripts/clock_report.tcl
 	@mkdir -p $(FLAT)/clock_bad
+	@rm -f $(FLAT)/clock_bad/clock_report.rpt $(FLAT)/clock_bad/clock_report.log
 	@$(call expect_failure,CLOCK_DAMAGE=1 $(call flat_inputs,func,SS FF) $(call place_and_route,ops_top,scripts/clock_report.tcl,,$(FLAT)/clock_bad/clock_report.rpt,$(FLAT)/clock_bad/clock_report.log) \
-	  || { cat $(FLAT)/clock_bad/clock_report.rpt; false; },FAIL  SS H root to lane flop,$(FLAT)/clock_bad/expect.log)
+	  || { grep -h 'clock targets missed' $(FLAT)/clock_bad/clock_report.log; false; },clock targets missed:.*SS H root to lane flop,$(FLAT)/clock_bad/expect.log)
 
 # STATIC IR DROP
 # The finished grid with the bumps as sources, against the top's 2% share. Each lane carries the
