@@ -439,3 +439,39 @@ all four placements at SS and FF. That gave E1 to E3.
      - low
      - None. The spine discards what reaches it in reset, and the timed release keeps the spread under one cycle. The interface and the SDC state the window.
      - ``constraints/release_1_6/ops_top_func.sdc``; ``doc/interface.rst`` (Reset)
+
+The first layout of release 1.6 then failed the clock report's root to lane
+pin segment, which gave E4. The change to the plan was reviewed the same way
+before the next release run, which gave E5 to E7. The review also found the
+integration notes' clock figures still those of release 1.1, which release
+1.6's section of ``doc/integration.rst`` now gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E4
+     - The lane's own tree came out 30 ps shorter than release 1.5's (208.4 ps), so the lanes became the earliest branch and their legs took a 28 ps pad toward the latest, which put the lane pins 132.2 ps after the H root against the segment's 110 ps. Leaving the pad out kept the segment but let the lanes lead the spine by 18 ps at SS, which pushed the lane outputs' flat minimums past their budgets, and each rebudget of the lane moved its layout and cost the slot update class its 100 ps.
+     - medium
+     - The plan pads every branch toward the latest, the lanes included, so the legs and the lane tree share one budget of 410 ps from the root to a lane flop (595 less 90 and the 95 ps margin), and the taps on the bar keep their 110 ps.
+     - ``make top-clock-report`` and ``top-clock-report-bad``
+   * - E5
+     - The damaged clock run slowed whatever matched the legs threefold, which adds about 65 ps without a pad on the legs, so on an unpadded layout (313 ps from root to lane flop) it would have passed; and a run that stopped early could be judged on the report of an earlier one.
+     - medium
+     - The damaged run sets each leg buffer's delay to 200 ps, and its verdict is read from its own log, after the old report is removed.
+     - ``make top-clock-report-bad``
+   * - E6
+     - The two pairs of legs were padded apart, so a target within about 2 ps of their difference would pad one side only and put the east lanes 28 ps after the west lanes, past the 15 ps lane pin spread and two port budgets.
+     - medium
+     - Both pairs take the same pads, decided on their mean. The layout of release 1.6 is unchanged (one pad on each side).
+     - ``flow/ops_top/clock_tree.tcl``; ``make top-clock-report`` (lane clock pin spread)
+   * - E7
+     - The plan's clock text said the spine's trees are padded to the lane taps' arrival, while the lanes are padded too, and left open which pins the 15 ps tap agreement counts.
+     - low
+     - The plan names the six cells on the bar for the tap agreement and the four lane pins for their own spread, and says that every branch is padded.
+     - ``doc/plan.rst``

@@ -9,11 +9,59 @@ ingress stream on the west edge, the 256-bit egress stream on the east
 edge, and clock, reset and 16 scan chains on the south edge. The ports and their behaviour are specified in
 ``interface.rst``.
 
-Layout figures are from the final layout of commit 093a7d9, whose DEF is
-the hand-off ``build/ops_top/final/ops_top.def``, and from flat timing and
-the clock report on that layout. Sign-off figures on this layout come from
-the release run (``runs/release.rst``). Where a figure is from an earlier
-layout, its row names the run.
+Release 1.6 is the engine that is handed off, and its section comes first.
+The other layout figures are from the final layout of commit 093a7d9, whose
+DEF is the hand-off ``build/ops_top/final/ops_top.def``, and from flat timing
+and the clock report on that layout. Sign-off figures on this layout come
+from the release run (``runs/release.rst``). Where a figure is from an
+earlier layout, its row names the run.
+
+Release 1.6
+-----------
+
+Release 1.6 is release 1.5's spare engine with the keep bits in its RTL,
+laid out in full from its own copy of the sources (``runs/reset_entry.rst``).
+For chip integration:
+
+* Reset entry: ``in_ready`` and ``out_valid`` are 0 from the first rising
+  edge of ``clk`` after ``rst_n`` falls, so only that edge can still complete
+  a transfer (``interface.rst``, Reset). Releases 1.0 to 1.5 kept both up for
+  three edges. Release latency is unchanged.
+* What does not differ: the function at the ports, the keep bits and the
+  store margin included, is release 1.5's. The outline, the pins and their
+  order are the pin table's below, which the floorplan places and ``make
+  top-pins-check`` and ``pin-table-check`` compare with the layout. The
+  abstract's pins, supplies and obstructions pass ``make views-check``. Its
+  ``ops_top.lef`` was not compared with release 1.5's, whose build the
+  release no longer makes.
+* The views, GDS, netlist, parasitics and hand-off constraints are release
+  1.6's own, built under ``build/release_1_6/views`` by ``make signoff``, and
+  must not be mixed with an earlier release's. The scan chains keep their
+  ports and order, with 1,441 to 1,443 flops each.
+* An engine draws 116.3 mW and a lane 23.16 mW on the sustained workload
+  (sign-off ``power``, estimates on the SRAM model).
+
+The clock of release 1.6, from the flat clock report on its final layout
+(``make top-clock-report``). Each pair of legs carries one pad toward the
+latest branch, so the lanes' pins arrive 132 ps after the H root, within the
+plan's 410 ps from the root to a lane flop:
+
+=========================================  ==========  ==========  ==========
+Clock figure, ps                           SS          FF          Target
+=========================================  ==========  ==========  ==========
+insertion, pin to the latest clock pin     396.6       257.6       595
+earliest clock pin, early arrival          285.5       183.1
+mean late arrival, spine flops             357.1       221.5
+mean late arrival, lane flops              344.8       223.2
+global skew                                62.5        46.7        100
+tap spread on the bar                      0.3         0.3         15
+lane clock pin spread                      3.0         3.2         15
+H root to lane flop                        340.6                   410
+=========================================  ==========  ==========  ==========
+
+The hand-off constraints count the port budgets from
+``u_ingress.data_q[104]$_DFF_P_/CLK``, whose midway arrival is 330.6 ps (SS)
+and 206.7 ps (FF) after the ``clk`` pin.
 
 Release 1.2
 -----------
@@ -297,7 +345,8 @@ the die's vertical centerline. A port buffer drives a trunk north on M7 up
 the channel to the H-tree root at (155.52, 168.48) um, the center of the
 four lane clock pins. The bar runs east and west on M6, and legs on M7
 reach the lane clock pins at x = 77.088 and 233.952 um. Four more taps on
-the bar feed the spine's local trees, padded to the lanes' arrival. The
+the bar feed the spine's local trees. Every branch is padded toward the
+latest one. The
 trunk, bar and legs have double spacing. The constraints time ``clk`` with a
 ``BUFx4_ASAP7_75t_R`` driver at the pin, like every other input. There is no
 generated clock, and scan shift uses the same pin at 100 MHz.

@@ -170,32 +170,36 @@ trunk runs north on M7 in the channel between the south lanes to the H-tree
 root at the spine's center. The H's bar runs east and west along the spine's
 centerline on M6, and four legs on M7 end at the four lane clock pins, which
 are mirror images about the center. Four more taps on the bar serve the
-spine logic and staging SRAMs through local trees, padded to the lane taps'
-arrival. A script places and sizes the H-tree buffers by query.
+spine logic and staging SRAMs through local trees. A script places and sizes
+the H-tree buffers by query.
 
 =============================  ==============
 Segment                        Budget at SS
 =============================  ==============
 pin to H root                  90 ps
-H root to tap on the bar       110 ps
-lane pin to lane flop          300 ps
 H root to lane flop            410 ps
 margin                         95 ps
-insertion, root to any flop    595 ps at most
+insertion, pin to any flop     595 ps at most
 =============================  ==============
+
+The first three rows add up to the insertion. Inside the 410 ps, the taps on
+the bar stand at most 110 ps after the root and a lane's own tree takes at
+most 300 ps from its pin.
 
 Both leg junctions lie over staging SRAMs, so the spine taps stand on the
 bar at the nearest point clear of the SRAM and its halo, beside the leg
 buffer that drives both legs of its side. Every branch, the lanes included,
-is padded at its head toward the latest one. A lane's legs reach its pin in
-about 105 ps before padding, and a pad on them takes time that the lane's own
-tree leaves unused, so the legs and the lane tree share one budget from the
-root to a lane flop. The kit's width table has no
+is padded at its head toward the latest one, and both pairs of legs take the
+same pads, decided on their mean, so that the four lane pins stay together.
+A lane's legs reach its pin in about 105 ps before padding, and a pad on them
+takes time that the lane's own tree leaves unused, so the legs and the lane
+tree share one budget from the root to a lane flop. The kit's width table has no
 double width on M6 and M7, so the trunk and the H get double spacing only.
 The measured figures are in ``runs/top_clock_tree.rst``.
 
-Tap arrivals must agree within 15 ps at SS and FF, and global skew stays
-within 100 ps. Port budgets count from the mean clock arrival at the
+Tap arrivals must agree within 15 ps at SS and FF, counted on the six cells
+that take the clock off the bar, and the four lane pins must agree within
+15 ps among themselves. Global skew stays within 100 ps. Port budgets count from the mean clock arrival at the
 registers of each level, so insertion delay cancels, and the spine's local
 trees are matched to the lanes' internal insertion so that both levels share
 one mean.
