@@ -250,13 +250,18 @@ include flow/ops_top/pins.mk
 checks-ci: checks
 
 # RELEASE
-# The whole sign-off of the handed-off engine, then the release bars, at which nothing may be open.
-# Earlier releases are built by make release at their own commits (runs/release.rst).
+# The whole sign-off of the handed-off engine, then the release bars, at which nothing may be open,
+# and the layouts against the sums of release 1.6's clean build. Earlier releases are built by
+# make release at their own commits (runs/release.rst).
 .PHONY: release release-runs
 release: signoff
 	@$(MAKE) --no-print-directory release-runs
 
-release-runs: release-1-6-release-runs
+release-runs:
+	@status=0; \
+	$(MAKE) --no-print-directory release-1-6-release-runs || status=1; \
+	$(MAKE) --no-print-directory release-1-6-sums release-1-6-sums-bad || status=1; \
+	exit $$status
 
 # LAYOUT SUMS
 # A release's layouts must be rebuilt byte for byte: make release-1-6-sums checks the files that
