@@ -156,13 +156,26 @@ channel wire                            300
 receiving lane, ``ring_in`` to D        515     ``ring_in`` input maximum 400 + 300 = 700
 ======================================  ======  ================================================
 
-``O + I`` = 815 + 700 = 1,515 ps = 1,215 + 300, so any hop whose wire is
-300 ps or less meets setup when both lanes meet their budgets. The hold side
-already adds up: the driving lane holds ``ring_out`` 10 ps past its mean
-edge (minimum -10 ps) and the receiving lane assumes 20 ps (minimum 20 ps),
-which a hop's wire covers from 10 ps on. The earliest arrival seen in flat
-timing was 35.1 ps. The top's own hops, from its ring unit to lane 0 and
+``O + I`` = 815 + 700 = 1,515 ps = 1,215 + 300, so any hop whose wire and
+clock difference between the two lanes come to 300 ps or less meets setup
+when both lanes meet their budgets. The minimums were left as they were: the
+driving lane holds ``ring_out`` 10 ps past its mean edge (minimum -10 ps) and
+the receiving lane assumes 20 ps (minimum 20 ps), so a hop's wire must cover
+10 ps and the clock difference, which flat timing checks on every hop
+(design review E1). The top's own hops, from its ring unit to lane 0 and
 from lane 3 back, are timed at the top on the lanes' views.
+
+On release 1.6's layouts (``reset_entry.rst``) every hop meets both:
+
+===============  =====  ==========  ===========  ==========  ===========
+Port             Dir    Flat max    Budget max   Flat min    Budget min
+===============  =====  ==========  ===========  ==========  ===========
+``ring_in``      in     292.9       700          35.6        20
+``ring_out``     out    212.8       815          -6.4        -10
+===============  =====  ==========  ===========  ==========  ===========
+
+Flat timing gives the ring hops +813.7 ps setup at SS and +47.5 ps hold at
+FF.
 
 Only release 1.6's set carries the split (``constraints/release_1_6/``,
 ``signoff/ops_lane_release_1_6.toml``). The other sets stay as their

@@ -388,6 +388,56 @@ route and DRC from detailed route.
      - 0
      - 3,648 (top), no cell changed
      - ``release.rst``
+   * - release 1.6 lane and top, first runs
+     - before 709ecd2
+     - lane global placement (port register search), top spare stage (row cut short)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``reset_entry.rst``
+   * - release 1.6 lane and top, second runs
+     - 709ecd2
+     - GDS, flat timing and lane budgets PASS
+     - +84.9 (lane), +180.2 (top)
+     - 0
+     - +7.0 (FF, lane)
+     - n/a
+     - 0
+     - 3,598 (lane)
+     - ``reset_entry.rst``
+   * - release 1.6, first clean ``make release``
+     - ec02dfa
+     - lane sign-off PASS, top OPEN (mutants); clock report FAIL (root to lane pin 132.2 ps)
+     - +101.4 (lane), +179.9 (top)
+     - 0
+     - +5.0 (FF, lane)
+     - n/a
+     - 0
+     - 3,598 (lane), 3,640 (top)
+     - ``reset_entry.rst``
+   * - release 1.6, legs without a pad, three lane budget sets
+     - not kept
+     - clock report PASS; lane budgets FAIL twice, then slot update 54.7 ps
+     - +36.4 (lane, third)
+     - 0
+     - +9.1 (FF, lane, third)
+     - n/a
+     - 0
+     - 3,529 (lane, third)
+     - ``reset_entry.rst``
+   * - release 1.6, clean ``make release``
+     - b19f463
+     - GDS; sign-off PASS at the lane, OPEN (mutants) at the top; release PASS at the lane, FAIL (mutants) at the top; every own script PASS
+     - +101.4 (lane), +179.9 (top)
+     - 0
+     - +5.0 (FF, lane)
+     - n/a
+     - 0
+     - 3,598 (lane), 3,640 (top)
+     - ``release.rst``
 
 Power
 -----

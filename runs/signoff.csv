@@ -38,6 +38,19 @@ ops_lane_low_power,setup_slack_ns,0.077041
 ops_lane_low_power,synth_cells,19634
 ops_lane_low_power,timed_endpoints,24635
 ops_lane_low_power,wire_length_um,157059
+ops_lane_release_1_6,bench_lane_cycles,17739
+ops_lane_release_1_6,cell_area_um2,3597.66
+ops_lane_release_1_6,core_area_um2,17478.5
+ops_lane_release_1_6,die_area_um2,17766.6
+ops_lane_release_1_6,excepted_endpoints,0
+ops_lane_release_1_6,exceptions,1
+ops_lane_release_1_6,hold_slack_ns,0.005011
+ops_lane_release_1_6,period_ns,1.25
+ops_lane_release_1_6,power_mw,23.1579
+ops_lane_release_1_6,setup_slack_ns,0.101376
+ops_lane_release_1_6,synth_cells,19631
+ops_lane_release_1_6,timed_endpoints,24635
+ops_lane_release_1_6,wire_length_um,157005
 ops_lane_spares,bench_lane_cycles,17739
 ops_lane_spares,cell_area_um2,3594.39
 ops_lane_spares,core_area_um2,17478.5
@@ -130,6 +143,22 @@ ops_top_low_power,setup_slack_ns,0.246235
 ops_top_low_power,synth_cells,14687
 ops_top_low_power,timed_endpoints,26223
 ops_top_low_power,wire_length_um,299221
+ops_top_release_1_6,bench_block_cycles,4189
+ops_top_release_1_6,bench_lane_cycles,18148
+ops_top_release_1_6,bench_margin_block_cycles,4350
+ops_top_release_1_6,cell_area_um2,3639.88
+ops_top_release_1_6,core_area_um2,103413
+ops_top_release_1_6,die_area_um2,104808
+ops_top_release_1_6,excepted_endpoints,8
+ops_top_release_1_6,exceptions,5
+ops_top_release_1_6,hold_slack_ns,0.01082
+ops_top_release_1_6,max_delays_ns,0.65
+ops_top_release_1_6,period_ns,1.25
+ops_top_release_1_6,power_mw,116.346
+ops_top_release_1_6,setup_slack_ns,0.179866
+ops_top_release_1_6,synth_cells,14920
+ops_top_release_1_6,timed_endpoints,26223
+ops_top_release_1_6,wire_length_um,304780
 ops_top_spares,bench_block_cycles,4189
 ops_top_spares,bench_lane_cycles,18148
 ops_top_spares,bench_margin_block_cycles,4350
