@@ -389,7 +389,7 @@ route and DRC from detailed route.
      - 3,648 (top), no cell changed
      - ``release.rst``
    * - release 1.6 lane and top, first runs
-     - before 709ecd2
+     - before b678e7d
      - lane global placement (port register search), top spare stage (row cut short)
      - n/a
      - n/a
@@ -399,7 +399,7 @@ route and DRC from detailed route.
      - n/a
      - ``reset_entry.rst``
    * - release 1.6 lane and top, second runs
-     - 709ecd2
+     - b678e7d
      - GDS, flat timing and lane budgets PASS
      - +84.9 (lane), +180.2 (top)
      - 0
